@@ -703,19 +703,20 @@ Pins                                           Edge   Layer  Count  Placed
 =============================================  =====  =====  =====  ====================================
 Clock, reset, scan                             west   M4     11     south end of the west edge
 ``sts_``, ``ctl_``, ``cmdld_``, ``dma_``       west   M4     299    northwards from there, to 60 um
-``tile_cmd_``, ``tile_rd_``, ``tile_credit_``  east   M5     190    within 24 um of the south-east corner
+``tile_cmd_``, ``tile_rd_``, ``tile_credit_``  east   M5     190    within 40 um of the south-east corner
 =============================================  =====  =====  =====  ====================================
 
 Each west interface takes a stretch of the south 60 um of the west edge
 in proportion to its pin count. The tile pins are M5 shapes 0.40 um long
 in the die margin east of the core, where the top drops onto them from
 M6, because the top routes M6 and M7 over the partition and nothing lies
-east of it. Each tile pin is centred on an M6 track, two pins to every
-three tracks, so that the top has a track of its own for each pin and
-one spare in three for its straps. The 190 pins take 285 M6 tracks at
-0.064 um, 18.2 um of the 24 um zone. Neighbouring pins go to different
-columns among six M5 columns on every other track. Partitions route
-signals on M2 to M5.
+east of it. Each tile pin is centred on an M6 track, one pin to every
+three tracks, so the 190 pins take 570 M6 tracks at 0.064 um, 36.5 um of
+the 40 um zone. At two pins in three tracks (18.2 um), the top's global
+route overflowed on M6 over the pin field, where each wire runs west to
+an M7 track that takes it down to the strip (runs top-p2 and top-p3).
+Neighbouring pins go to different columns among six M5 columns on every
+other track. Partitions route signals on M2 to M5.
 
 7.3 Top level
 -------------
@@ -786,19 +787,28 @@ Ports of tile N            east   190    M4, M6  strip below partition N
 the south end of the west edge, and ``clk_ring``, ``rst_ring_n`` and the
 output of chain 17 at the north end. The chains of tile N enter and
 leave beside partition N's west pins. Each tile's ports lie on the east
-edge across the strip below its partition, from the partition below up
-to its own lowest east pin, in the order of the partition pins they
-connect to, each port two tracks from the next on its layer. That
-stretch offers 213 slots for the 190 ports (197 below ``u_tile3``).
+edge across the strip below its partition, 0.2 um clear of both
+partitions' edges, in the order of the partition pins they connect to,
+each port two tracks from the next on its layer. That stretch offers
+196 slots for the 190 ports (190 below ``u_tile3``).
+The top's core ends 1.08 um short of the east die edge, as the
+partition's does, so that the top's M6 straps stop before the tile pins
+in the partition's east margin.
 
 8 Clocking
 ==========
 
 Each partition builds its own tree. The SRAM clock pins are disconnected
-before CTS and joined to the nearest leaf of the register tree
-afterwards. Otherwise the tree builder puts the macros on a
-separate macro tree, which can clock them well ahead of the registers
-around them and multiplies the hold buffers. With the macros flipped,
+before CTS and joined to the register tree afterwards. Otherwise the
+tree builder puts the macros on a separate macro tree, which can clock
+them well ahead of the registers around them and multiplies the hold
+buffers. Each SRAM clock pin loads 25 fF, about as much as a leaf of
+registers, so each gets a buffer of its own, driven from the net above
+the nearest leaf. Joined to a leaf directly, it made that leaf's
+registers 75 ps later than the mean and broke the clock-pin slew limit
+(run tile-r3). A strong buffer beside the clock port drives the wire to
+the tree's first buffers, which the port's own BUFx2 drove with a 150 ps
+edge. With the macros flipped,
 each SRAM clock pin lies at the macro's south end, among the registers
 that the macro serves. About five hold buffers are still expected
 on each of the 440 macro inputs of a partition (50 ps of SRAM hold at
@@ -808,7 +818,7 @@ their mouths keep room for them.
 The top's tree balances the spine's registers against the insertion
 delay that each partition's timing model states. The models are written
 from the routed partition, one corner per session, from an SDC without
-a driving cell on the clock port. A project script times both levels
+driving cells, because the top's own cells drive the partition's pins. A project script times both levels
 flat, because the top's own timing leaves out paths inside the
 partitions.
 

@@ -74,7 +74,21 @@ proc driver_location {net} {
   return {}
 }
 
+# Each SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so
+# it gets a buffer of its own, driven from the net above the nearest leaf.
+# Joined straight to a leaf, it made that leaf's registers late and slow.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
 set report [open $build_dir/reports/cts_macro_clocks.txt w]
+set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -92,11 +106,42 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts $report [format "%-40s %-32s %7.1f um" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[[driver_of $best] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_clock_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Just outside the macro's halo on the pin's side, so that the buffer
+  # joins the fence there rather than being pushed far off by legalization
+  set macro_box [[$iterm getInst] getBBox]
+  set step [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  if {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])} {
+    set buffer_x [expr {[$macro_box xMax] + $step}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $step - [$macro_clock_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%-40s %-18s from %-32s %7.1f um" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+    clkbuf_macro_$index [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
 close $report
+
+# ---------------------------------------------------------------- clock port buffer
+# The port's own driver is a BUFx2, which gave a 150 ps edge at the tree's
+# first buffers across the long wire from the west edge. A strong buffer at
+# the port takes that wire over.
+set clock_port [$block findBTerm clk_core]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+insert_buffer -buffer_cell $clock_root_buffer -net [[$clock_port getNet] getName] \
+  -location [list [expr {max($port_x, $core_x0 + 1.0)}] $port_y] -buffer_name clkbuf_port -net_name clknet_port
 
 # ---------------------------------------------------------------- legalization
 source $flow_dir/scripts/row_crossings.tcl
@@ -120,6 +165,12 @@ repair_timing -setup -setup_margin $setup_margin
 # hold repair alone, one of them stands for two or three plain buffers.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# Functional mode holds scan_en by case analysis, which hides its hold paths
+# into the scan enables. A second round sees it free, as shift mode does.
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports $scan_enable]
 set_dont_use $hold_delay_cells
 
 source $flow_dir/scripts/row_crossings.tcl

@@ -281,10 +281,11 @@ place_pins -hor_layers $west_pin_layer -ver_layers M5
 # top drops onto them from M6. The pins are redrawn here, since place_pins
 # puts pins on an east edge only on a horizontal layer.
 #
-# Each pin is centred on an M6 track, two pins to every three tracks, so that
-# the top has a track of its own for each pin and one spare in three for its
-# straps. Neighbours in the list go to different M5 columns, every other
-# track, which keeps the ends of one column 0.18 um apart.
+# Each pin is centred on an M6 track, one pin to every three tracks. At two
+# pins in three, the top's global route overflowed on M6 over the pin field,
+# where each wire runs west to find an M7 track down to the strip.
+# Neighbours in the list go to different M5 columns, every other track, which
+# keeps the ends of one column apart.
 proc bus_order {names} {
   lsort -command {apply {{a b} {
     regexp {^([^[]*)(?:\[([0-9]+)\])?$} $a -> a_name a_bit
@@ -326,7 +327,7 @@ foreach name $tile_pins {
     odb::dbBPin_destroy $bpin
   }
   set x [expr {$east_x - 2 * $m5_pitch * ($tile_pin_columns - 1 - $index % $tile_pin_columns)}]
-  set y [expr {$first_y + $m6_pitch * (3 * ($index / 2) + $index % 2)}]
+  set y [expr {$first_y + $m6_pitch * $tile_pin_track_step * $index}]
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $layer [expr {$x - $half_width}] [expr {$y - $half_length}] \
                                  [expr {$x + $half_width}] [expr {$y + $half_length}]

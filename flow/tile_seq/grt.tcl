@@ -11,12 +11,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $flow_dir/tile_seq/func.sdc
 
-# ---------------------------------------------------------------- global route
+# ---------------------------------------------------------------- routing layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ---------------------------------------------------------------- design repair
+# Slew and capacitance are repaired on placement estimates, with a margin,
+# ahead of the route. Extraction after routing read slews about a quarter
+# above the estimates. On global-route parasitics repair_design reroutes each
+# net it changes, and the maze router stopped on one of them (GRT-0183).
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+source $flow_dir/scripts/row_crossings.tcl
+source $flow_dir/scripts/fence_buffers.tcl
+detailed_placement
+
+# ---------------------------------------------------------------- global route
 pin_access
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
@@ -25,17 +37,19 @@ estimate_parasitics -global_routing
 set stage grt_before_repair
 source $flow_dir/scripts/report_stage.tcl
 
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports $scan_enable]
 set_dont_use $hold_delay_cells
 
 global_route -start_incremental
 source $flow_dir/scripts/row_crossings.tcl
 source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
 # ---------------------------------------------------------------- antennas
 # The kit's technology LEF has no antenna rules, so this normally finds none.

@@ -22,11 +22,12 @@ set fence_density        0.60        ;# cells over fence area
 set read_check_instance  u_read_check
 set check_density        0.50        ;# cells over the read check's fence
 set west_pin_span        60.0        ;# from the south-west corner
-set east_pin_span        24.0        ;# from the south-east corner
+set east_pin_span        40.0        ;# from the south-east corner
 set east_strip           8.0         ;# along the east edge, for the output registers
 set west_pin_layer       M4
 set tile_pin_layer       M5
 set tile_pin_columns     6
+set tile_pin_track_step  3           ;# M6 tracks from one tile pin to the next
 set tile_pin_length      0.40
 set tile_pin_inset       0.15        ;# east pin column from the die edge
 set min_routing_layer    M2
@@ -56,9 +57,10 @@ set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_R
 set clock_buffers        {BUFx12f_ASAP7_75t_R}
 set macro_clock_pins     {clk rclk wclk}
-set hold_margin          10.0        ;# ps, for the top's flat timing
+set hold_margin          15.0        ;# ps, for routing and the top's flat timing
 set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set setup_margin         0.0         ;# ps
+set setup_margin         30.0        ;# ps, routing took 33 ps from the worst path
+set slew_margin          20          ;# percent, on placement estimates
 
 # ---------------------------------------------------------------- routing
 set layer_adjustment     {M2 0.50 M3 0.15 M4 0.30 M5 0.10}

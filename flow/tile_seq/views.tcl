@@ -15,14 +15,15 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # ---------------------------------------------------------------- constraints
-# write_timing_model counts the clock port's driving cell into every arc, so
-# the clock port is left out of set_driving_cell for the views.
+# write_timing_model counts an input's driving cell into its arcs, the clock
+# port's into every arc, so the views are written without set_driving_cell.
+# At the top the partition's pins are driven by the top's own cells.
 set sdc_file [open $flow_dir/tile_seq/func.sdc]
 set sdc [read $sdc_file]
 close $sdc_file
-set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]} $sdc {\1[all_inputs -no_clocks]} sdc]
+set count [regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]
 if {$count != 1} {
-  error "expected one set_driving_cell on \[all_inputs\] in the partition's SDC, found $count"
+  error "expected one set_driving_cell in the partition's SDC, found $count"
 }
 set view_sdc [open $views_dir/views_$corner.sdc w]
 puts -nonewline $view_sdc $sdc
