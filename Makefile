@@ -3,11 +3,14 @@
 # ----------------------------------------------------------------------
 
 include flow/flow.mk
--include flow/kanun_seq/rules.mk
+include flow/kanun_seq/rules.mk
+include flow/kanun_seq/route.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
+
+include flow/signoff.mk
 
 .PHONY: all model bench mutants xcheck scan scan-ci copies early ci
 

@@ -217,8 +217,9 @@ placement, and the ECO of stepping B is not in the flow yet, so neither
 the top's views nor those of stepping B are produced yet.
 
 Each Liberty view is written in a session with one corner loaded, from
-an SDC without a driving cell on the clock port, so that the view's
-clock-to-output times hold at its corner. The ``tile_seq`` views
+an SDC without driving cells, so that the view's clock-to-output times
+hold at its corner and no input arc counts a driver that the top does
+not have. The ``tile_seq`` views
 serve flat timing with the ``kanun_seq`` netlist, in which the
 partitions are instances.
 

@@ -2,7 +2,7 @@
 # kanun_seq.toml   sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/kanun_seq.limits.toml"
+include = ["signoff/kanun_seq.limits.toml", "signoff/kanun_seq.sources.toml"]
 design  = "designs/kanun_seq.json"
 
 [files]

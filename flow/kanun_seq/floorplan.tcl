@@ -125,10 +125,13 @@ set die_width  [expr {$spine_width + $tile_width}]
 set die_height [snap_up [expr {$bottom + 3 * $tile_pitch + $tile_height}] $row_height]
 
 # The core stops a row short of the die's north and south edges, where the
-# outer rails would otherwise be cut in half.
+# outer rails would otherwise be cut in half. It also stops short of the east
+# edge, so that the grid's M6 straps end before the partitions' tile pins,
+# which lie in their own east margin.
+set core_x1 [expr {$die_width - $east_core_margin}]
 initialize_floorplan -site $platform(PLACE_SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+  -core_area [list 0 $row_height $core_x1 [expr {$die_height - $row_height}]]
 source $platform(MAKE_TRACKS)
 
 puts $report [format "die            %6.2f x %6.2f um  %8.1f um2" \
@@ -170,8 +173,12 @@ set desc_upper [lindex $desc_store 1]
 set store_x    [expr {$spine_width - [um [[$desc_lower getMaster] getWidth]]}]
 set checkpoint_x [expr {$spine_width - [um [[$checkpoint getMaster] getWidth]]}]
 
+# The lower SRAM's top stays below the strip between u_tile2 and u_tile1.
+# Reaching into it, the SRAM left a 1.6 um gap at the strip's west mouth,
+# which overflowed at global route.
 lassign [zone 2] zone_y0 zone_y1
-set lower_y [expr {$zone_y1 - [height_um $desc_lower]}]
+set lower_top [expr {min($zone_y1, $tile_y(2) + $tile_height - $macro_halo)}]
+set lower_y [expr {$lower_top - [height_um $desc_lower]}]
 set checkpoint_y [expr {$lower_y - $macro_halo - [height_um $checkpoint]}]
 if {$checkpoint_y < $zone_y0} {
   error "the lower descriptor SRAM and the checkpoint store do not fit beside u_tile2"
@@ -462,8 +469,8 @@ foreach index {0 1 2 3} {
       }
     }
   }
-  fence ports_$index EXCLUSIVE [expr {$die_width - $port_buffer_span}] \
-    [expr {$tile_y($index) - $strip + $macro_halo}] $die_width [expr {$tile_y($index) - $macro_halo}] $buffers
+  fence ports_$index EXCLUSIVE [expr {$core_x1 - $port_buffer_span}] \
+    [expr {$tile_y($index) - $strip + $macro_halo}] $core_x1 [expr {$tile_y($index) - $macro_halo}] $buffers
 }
 
 # ---------------------------------------------------------------- rows and taps

@@ -50,6 +50,81 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 
 pdngen
 
+# ---------------------------------------------------------------- pin fields
+# The top's wires to a partition's tile pins run west on M6 before they turn
+# down to the strip, and each pin takes every third M6 track over its field.
+# The M6 straps stop short of the field, together with their vias. The
+# partitions' M5 straps there are still fed by the M6 straps above it.
+set clear_x0 [expr {[[$block getCoreArea] xMax] - round($pin_field_width * $dbu)}]
+set fields {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $tile_master} {
+    continue
+  }
+  set low 1e18
+  set high -1e18
+  foreach mterm [$master getMTerms] {
+    if {![string match tile_* [$mterm getName]]} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set low  [expr {min($low, [$shape yMin])}]
+        set high [expr {max($high, [$shape yMax])}]
+      }
+    }
+  }
+  set origin_y [lindex [$inst getOrigin] 1]
+  set margin [expr {round($pin_field_margin * $dbu)}]
+  lappend fields [list [expr {$origin_y + $low - $margin}] [expr {$origin_y + $high + $margin}]]
+}
+
+proc in_field {box} {
+  global fields clear_x0
+  if {[$box xMax] <= $clear_x0} {
+    return 0
+  }
+  foreach field $fields {
+    lassign $field y0 y1
+    if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trimmed 0
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![in_field $sbox]} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M6"} {
+        set layer [$sbox getTechLayer]
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox yMax] [$sbox getWireShapeType] [$sbox getDirection]] x0 y0 y1 type direction
+        odb::dbSBox_destroy $sbox
+        if {$x0 < $clear_x0} {
+          odb::dbSBox_create $swire $layer $x0 $y0 $clear_x0 $y1 $type $direction
+        }
+        incr trimmed
+      }
+    }
+  }
+}
+puts "pin fields: $trimmed M6 straps cut back, $removed vias removed"
+
 # ---------------------------------------------------------------- checks
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -10,6 +10,7 @@ set tile_views         $::env(TILE_SEQ_VIEWS)
 set spine_width        30.24    ;# 70 x 0.432 keeps the partitions on the top's M5 tracks and sites
 set strip_min          11.0     ;# below each partition
 set strip_max          12.0     ;# channel between partitions
+set east_core_margin   1.08     ;# core to the east die edge, as inside the partition
 set tile_grid          0.192    ;# partition origins on the M4 and M6 track grids
 set macro_halo         1.0      ;# no rows this close to a macro
 set store_gap          4.0      ;# between a partition's west pins and a spine SRAM
@@ -56,6 +57,8 @@ set bump_pitch         50.0     ;# between bumps of one rail
 set bump_offset        23.0     ;# first VDD bump from the lower left corner, two columns a rail
 set bump_pad           16.0
 set feed_step          2.0      ;# between feed points along a strap
+set pin_field_width    16.0     ;# east end of each tile pin field kept free of M6 straps
+set pin_field_margin   1.0      ;# beyond the field's first and last pin
 
 # ---------------------------------------------------------------- scan
 set scan_chains        {16 17}

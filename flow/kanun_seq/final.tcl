@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------
+# final.tcl   final database, DEF, parasitics and reports of kanun_seq
+# ----------------------------------------------------------------------
+
+set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $flow_dir/kanun_seq/settings.tcl
+
+# ---------------------------------------------------------------- design
+read_db $build_dir/5_route.odb
+read_liberty -corner slow $tile_views/${tile_master}_ss.lib
+read_liberty -corner fast $tile_views/${tile_master}_ff.lib
+source $platform(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc $flow_dir/kanun_seq/func.sdc
+
+# ---------------------------------------------------------------- database
+# Written ahead of extraction, which drops the router's patches.
+global_connect
+check_placement -verbose
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# ---------------------------------------------------------------- parasitics
+# The kit has one set of extraction rules, so both corners read one SPEF.
+# The partitions are timed by their models, so the SPEF covers the top's
+# own nets only.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform(RCX_RULES)
+write_spef $build_dir/6_final.spef
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# ---------------------------------------------------------------- reports
+set stage final
+source $flow_dir/scripts/report_stage.tcl
+set drc_file $build_dir/reports/route_drc.rpt
+if {![file exists $drc_file]} {
+  error "final: $drc_file is missing"
+}
+set drc_markers [llength [lsearch -all [split [exec cat $drc_file] "\n"] "violation type:*"]]
+set antenna_nets [check_antennas]
+set report [open $build_dir/reports/final.txt a]
+puts $report [format "router markers   %6d" $drc_markers]
+puts $report [format "antenna nets     %6d" $antenna_nets]
+close $report

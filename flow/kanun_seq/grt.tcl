@@ -1,0 +1,168 @@
+# ----------------------------------------------------------------------
+# grt.tcl   global route, incremental repair and antennas of kanun_seq
+# ----------------------------------------------------------------------
+
+set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $flow_dir/kanun_seq/settings.tcl
+
+# ---------------------------------------------------------------- settings
+set clock_routing_layer  M4
+set layer_adjustment     {M2 0.50 M3 0.15 M4 0.30 M5 0.10}
+set setup_margin         0.0      ;# ps
+set hold_margin          10.0     ;# ps
+set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set antenna_iterations   5
+set pin_field_margin     6.0      ;# um around a partition's tile pins, up to the die edge
+
+# ---------------------------------------------------------------- design
+read_db $build_dir/5_cts.odb
+read_liberty -corner slow $tile_views/${tile_master}_ss.lib
+read_liberty -corner fast $tile_views/${tile_master}_ff.lib
+source $platform(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $flow_dir/kanun_seq/func.sdc
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- overflow outside the pin fields
+# Overflow at the partitions' tile pins is tolerated, since each pin needs
+# an M6 track of its own there. A field runs from the pin column to the die
+# edge and spans the strip below its partition. Overflow anywhere else fails
+# the stage, once the database is written.
+set pin_fields {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set field_x0 1e18
+  set field_y0 1e18
+  set field_y1 -1e18
+  foreach iterm [$inst getITerms] {
+    if {![string match tile_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set field_x0 [expr {min($field_x0, [$box xMin])}]
+    set field_y0 [expr {min($field_y0, [$box yMin])}]
+    set field_y1 [expr {max($field_y1, [$box yMax])}]
+  }
+  if {$field_x0 > [[$block getDieArea] xMax]} {
+    error "grt: [$inst getName] has no tile pins"
+  }
+  set margin [expr {round($pin_field_margin * $dbu)}]
+  lappend pin_fields [list [expr {$field_x0 - $margin}] \
+    [expr {$field_y0 - round($strip_max * $dbu) - $margin}] \
+    [[$block getDieArea] xMax] [expr {$field_y1 + $margin}]]
+}
+
+proc in_pin_field {x y} {
+  global pin_fields
+  foreach field $pin_fields {
+    lassign $field x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc report_overflow {file} {
+  global block min_routing_layer max_routing_layer
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if {[llength $xs] < 2 || [llength $ys] < 2} {
+    error "grt: the database holds no global routing grid"
+  }
+  set tech [$block getTech]
+  set first [[$tech findLayer $min_routing_layer] getRoutingLevel]
+  set last  [[$tech findLayer $max_routing_layer] getRoutingLevel]
+  set outside_total 0
+  set report [open $file w]
+  puts $report [format "%-6s %12s %8s %12s %8s" layer "pin fields" gcells elsewhere gcells]
+  for {set level $first} {$level <= $last} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set counts {inside 0 inside_cells 0 outside 0 outside_cells 0}
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+      set x [lindex $xs $i]
+      for {set j 0} {$j < [llength $ys]} {incr j} {
+        set over [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+        if {$over <= 0} {
+          continue
+        }
+        set side [expr {[in_pin_field $x [lindex $ys $j]] ? "inside" : "outside"}]
+        dict incr counts $side [expr {int(ceil($over))}]
+        dict incr counts ${side}_cells
+      }
+    }
+    incr outside_total [dict get $counts outside]
+    puts $report [format "%-6s %12d %8d %12d %8d" [$layer getName] [dict get $counts inside] \
+      [dict get $counts inside_cells] [dict get $counts outside] [dict get $counts outside_cells]]
+  }
+  close $report
+  puts [exec cat $file]
+  return $outside_total
+}
+
+# ---------------------------------------------------------------- routing layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---------------------------------------------------------------- design repair
+# On placement estimates, ahead of the route. On global-route parasitics
+# repair_design reroutes each net it changes, and in the partition the maze
+# router stopped on one of them (GRT-0183).
+estimate_parasitics -placement
+repair_design
+source $flow_dir/scripts/fence_buffers.tcl
+detailed_placement -max_displacement {1000 300}
+
+# ---------------------------------------------------------------- global route
+# A few gcells at the tile pin fields may stay over capacity, which the
+# detailed router resolves, so the router may finish congested there.
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+report_overflow $build_dir/reports/grt_overflow_before_repair.txt
+
+# ---------------------------------------------------------------- incremental repair
+estimate_parasitics -global_routing
+set stage grt_before_repair
+source $flow_dir/scripts/report_stage.tcl
+
+repair_timing -setup -setup_margin $setup_margin
+
+# Functional mode hides the hold paths into the scan enables, as in the
+# tree stage, so the second round runs with scan_en free.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports $scan_enable]
+set_dont_use $hold_delay_cells
+
+global_route -start_incremental -allow_congestion
+source $flow_dir/scripts/fence_buffers.tcl
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# ---------------------------------------------------------------- antennas
+# The kit's technology LEF has no antenna rules, so this normally finds none.
+set antenna_nets [check_antennas -report_file $build_dir/reports/antenna_grt.txt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations $antenna_iterations
+  check_antennas -report_file $build_dir/reports/antenna_grt.txt
+}
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+set stage grt
+source $flow_dir/scripts/report_stage.tcl
+set overflow [report_overflow $build_dir/reports/grt_overflow.txt]
+write_db $build_dir/5_grt.odb
+if {$overflow > 0} {
+  error "grt: $overflow overflows outside the tile pin fields, see $build_dir/reports/grt_overflow.txt"
+}

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# route.mk   clock tree, routing and final targets of kanun_seq
+# ----------------------------------------------------------------------
+
+KANUN_SEQ_STAGE_INPUTS  = $(KANUN_SEQ_BUILD)/platform.txt $(STAGE_SCRIPTS) $(TILE_SEQ_VIEW_FILES) \
+                          $(KANUN_SEQ_DIR)/settings.tcl
+KANUN_SEQ_REPAIR_INPUTS = $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/fence_buffers.tcl \
+                          $(FLOW_DIR)/scripts/report_stage.tcl
+
+.PHONY: kanun_seq-cts kanun_seq-grt kanun_seq-route kanun_seq-final
+
+kanun_seq-cts: kanun_seq-place
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_cts.odb -l $(KANUN_SEQ_BUILD)/logs/5_cts.log \
+	  -i "$(KANUN_SEQ_BUILD)/4_place.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/cts.tcl \
+	      $(KANUN_SEQ_REPAIR_INPUTS)" -- \
+	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/cts.tcl)
+
+kanun_seq-grt: kanun_seq-cts
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_grt.odb -l $(KANUN_SEQ_BUILD)/logs/5_grt.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_cts.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/grt.tcl \
+	      $(KANUN_SEQ_REPAIR_INPUTS)" -- \
+	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/grt.tcl)
+
+kanun_seq-route: kanun_seq-grt
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_route.odb -l $(KANUN_SEQ_BUILD)/logs/5_route.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_grt.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/route.tcl" -- \
+	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/route.tcl)
+
+# ---------------------------------------------------------------- final and GDS
+# config.mk serves synthesis and names neither the partition's LEF nor its
+# GDS. Both go to ORFS on the command line, where they replace the whole
+# list, so the platform's own LEFs come along from platform.txt. The SRAMs
+# and fakeregfiles have no layout and stay empty black boxes.
+KANUN_SEQ_RESULTS   := $(KANUN_SEQ_ORFS)/results/$(PLATFORM)/kanun_seq/base
+KANUN_SEQ_GDS_LEFS   = $(shell sed -n 's/^ADDITIONAL_LEFS: *//p' $(KANUN_SEQ_BUILD)/platform.txt) \
+                       $(TILE_SEQ_VIEWS)/tile_seq.lef
+TILE_SEQ_GDS        := $(BUILD_ROOT)/tile_seq/6_final.gds
+
+kanun_seq-final: kanun_seq-route
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.odb -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_route.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
+	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl" -- \
+	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/final.tcl)
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.gds -l $(KANUN_SEQ_BUILD)/logs/6_gds.log \
+	  -i "$(KANUN_SEQ_BUILD)/6_final.odb $(KANUN_SEQ_BUILD)/platform.txt $(TILE_SEQ_VIEWS)/tile_seq.lef \
+	      $(TILE_SEQ_GDS) $(KANUN_SEQ_DIR)/config.mk $(KANUN_SEQ_DIR)/route.mk $(FLOW_DIR)/common.mk" -- \
+	  sh -c "mkdir -p $(KANUN_SEQ_RESULTS) && cp $(KANUN_SEQ_BUILD)/6_final.def $(KANUN_SEQ_RESULTS)/ && \
+	    $(call orfs_make,kanun_seq,1,do-gds,GDS_ALLOW_EMPTY='fake.*' \
+	      ADDITIONAL_LEFS='$(KANUN_SEQ_GDS_LEFS)' ADDITIONAL_GDS='$(TILE_SEQ_GDS)') && \
+	    cp $(KANUN_SEQ_RESULTS)/6_final.gds $(KANUN_SEQ_BUILD)/6_final.gds"

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# signoff.mk   flat timing, IR sum, hand-off and sign-off targets
+# ----------------------------------------------------------------------
+
+STA_EXE        ?= sta
+FLAT_DIR       := $(BUILD_ROOT)/flat
+FLAT_THREADS   := 4
+FLAT_MODES     := func shift
+FLAT_CORNERS   := SS FF TT
+HANDOFF_DIR    ?= $(BUILD_ROOT)/handoff
+HANDOFF_VIEWS  := $(HANDOFF_DIR)/views/kanun_seq
+SIGNOFF_STATUS := $(BUILD_ROOT)/signoff_status
+
+.PHONY: flat-timing ir-sum kanun_seq-handoff-views handoff signoff-tile_seq signoff-kanun_seq signoff
+
+# ---------------------------------------------------------------- flat timing
+# Old reports are removed first, so that a session that dies early cannot
+# leave a passing result behind for the summary.
+flat_session = env FLOW_DIR=$(FLOW_DIR) BUILD_ROOT=$(BUILD_ROOT) FLAT_DIR=$(FLAT_DIR) $(1) \
+	$(STA_EXE) -no_init -no_splash -exit -threads $(FLAT_THREADS) $(FLOW_DIR)/scripts/flat_timing.tcl
+
+flat-timing: kanun_seq-final tile_seq-final
+	@rm -f $(FLAT_DIR)/*.txt
+	@mkdir -p $(FLAT_DIR)/logs
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_session,MODE=$$mode CORNER=$$corner) > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1; \
+	    echo "flat timing $$mode $$corner exit $$?, log $(FLAT_DIR)/logs/$${mode}_$$corner.log"; \
+	  done; \
+	done
+	@$(call flat_session,FLAT_SUMMARY=1) > $(FLAT_DIR)/logs/summary.log 2>&1; status=$$?; \
+	  cat $(FLAT_DIR)/summary.txt 2>/dev/null || cat $(FLAT_DIR)/logs/summary.log; exit $$status
+
+# ---------------------------------------------------------------- IR drop of both levels
+ir-sum:
+	python3 $(FLOW_DIR)/scripts/ir_sum.py --partition $(SIGNOFF_OUT)/tile_seq/report.json \
+	  --top $(SIGNOFF_OUT)/kanun_seq/report.json
+
+# ---------------------------------------------------------------- hand-off views
+# The partition's views come from its own flow (tile_seq-views). The top's
+# are written here, one openroad session a corner, slow first for the LEF.
+kanun_seq-handoff-views: kanun_seq-final tile_seq-views
+	@for corner in ss ff tt; do \
+	  $(STAGE) -o $(HANDOFF_VIEWS)/kanun_seq_$$corner.lib -l $(HANDOFF_VIEWS)/logs/views_$$corner.log \
+	    -i "$(BUILD_ROOT)/kanun_seq/6_final.odb $(BUILD_ROOT)/kanun_seq/6_final.spef \
+	        $(BUILD_ROOT)/kanun_seq/platform.txt $(STAGE_SCRIPTS) $(TILE_SEQ_VIEWS)/tile_seq_$$corner.lib \
+	        $(FLOW_DIR)/scripts/handoff_views.tcl $(FLOW_DIR)/kanun_seq/func.sdc" -s $$corner -- \
+	    env VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF_VIEWS) BLOCK_LIBS=$(TILE_SEQ_VIEWS)/tile_seq_$$corner.lib \
+	      $(call openroad_stage,kanun_seq,4,$(FLOW_DIR)/scripts/handoff_views.tcl) || exit 1; \
+	done
+
+# handoff_copy LEVEL VIEWS fills build/handoff/LEVEL afresh
+handoff_copy = rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1) && \
+	cp $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final.spef \
+	   $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc \
+	   $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib $(HANDOFF_DIR)/$(1)/
+
+handoff: tile_seq-views kanun_seq-handoff-views
+	@$(call handoff_copy,tile_seq,$(TILE_SEQ_VIEWS))
+	@$(call handoff_copy,kanun_seq,$(HANDOFF_VIEWS))
+	@ls -l $(HANDOFF_DIR)/tile_seq $(HANDOFF_DIR)/kanun_seq
+
+# ---------------------------------------------------------------- sign-off runs
+signoff-tile_seq: tile_seq-final
+	$(SIGNOFF) run signoff/tile_seq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tile_seq
+
+signoff-kanun_seq: kanun_seq-final tile_seq-views
+	$(SIGNOFF) run signoff/kanun_seq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kanun_seq
+
+# ---------------------------------------------------------------- complete sign-off
+# make -k goes on past a failed item and builds nothing that depends on it.
+# Each item leaves a mark when it succeeds, so an item that failed or never
+# ran shows as FAIL. A level is signed off only by the verdict SIGNOFF PASS,
+# since an OPEN verdict also exits 0.
+SIGNOFF_ITEMS := tile_seq-final tile_seq-views kanun_seq-final handoff signoff-tile_seq signoff-kanun_seq \
+                 flat-timing ir-sum scan xcheck copies tile_seq-checks
+
+signoff-item-%: %
+	@touch $(SIGNOFF_STATUS)/$*
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
+	@echo "# ---------------------------------------------------------------- sign-off summary"; \
+	failed=0; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  if [ -f $(SIGNOFF_STATUS)/$$item ]; then echo "PASS $$item"; \
+	  else echo "FAIL $$item (failed, or not run because an item it needs failed)"; failed=$$((failed + 1)); fi; \
+	done; \
+	for level in tile_seq kanun_seq; do \
+	  verdict=$$(grep -o '"verdict": *"[A-Z]*"' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null | head -1 | sed 's/.*"\([A-Z]*\)"$$/\1/'); \
+	  if [ "$$verdict" = PASS ]; then echo "PASS $$level verdict SIGNOFF PASS"; \
+	  else echo "FAIL $$level verdict SIGNOFF $${verdict:-missing}"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$failed failed"; \
+	[ $$failed -eq 0 ]
