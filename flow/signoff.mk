@@ -73,7 +73,7 @@ signoff-kanun_seq: kanun_seq-final tile_seq-views
 # ran shows as FAIL. A level is signed off only by the verdict SIGNOFF PASS,
 # since an OPEN verdict also exits 0.
 SIGNOFF_ITEMS := tile_seq-final tile_seq-views kanun_seq-final handoff signoff-tile_seq signoff-kanun_seq \
-                 flat-timing ir-sum scan xcheck copies tile_seq-checks
+                 flat-timing ir-sum scan xcheck copies tile_seq-checks kanun_seq-checks
 
 signoff-item-%: %
 	@touch $(SIGNOFF_STATUS)/$*

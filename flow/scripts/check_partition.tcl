@@ -45,6 +45,27 @@ verdict [expr {$placed >= $utilization && $placed <= $utilization_ceiling}] \
   [format "utilization %.1f %% within %.0f to %.0f %%" [expr {100 * $placed}] \
     [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
 
+# ---------------------------------------------------------------- threshold voltages
+# Taps, fill and decaps are left out, as in the specification's cell counts
+set slvt_limit 35.0
+array set vt_cells {R 0 L 0 SL 0 unknown 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    incr vt_cells($vt)
+  } else {
+    incr vt_cells(unknown)
+    puts "  [$inst getName] has no threshold voltage in [$master getName]"
+  }
+}
+set own_cells [expr {$vt_cells(R) + $vt_cells(L) + $vt_cells(SL)}]
+set slvt_share [expr {$own_cells ? 100.0 * $vt_cells(SL) / $own_cells : 100.0}]
+verdict [expr {$own_cells > 0 && $vt_cells(unknown) == 0 && $slvt_share <= $slvt_limit}] \
+  [format "SLVT %d of %d cells, %.1f %%, at most %.0f %%" $vt_cells(SL) $own_cells $slvt_share $slvt_limit]
+
 # ---------------------------------------------------------------- routing layers
 set top_layer [$tech findLayer $max_routing_layer]
 verdict [expr {[$top_layer getRoutingLevel] <= [[$tech findLayer $level_top_layer] getRoutingLevel]}] \
