@@ -816,7 +816,10 @@ every corner), about 2,200 in all, and the channels and the band below
 their mouths keep room for them.
 
 The top's tree balances the spine's registers against the insertion
-delay that each partition's timing model states. The models are written
+delay that each partition's timing model states, so the spine's mean
+arrival is the partition's clock pin arrival plus its internal latency,
+about 640 ps at SS. The spine SRAMs get a clock buffer each and the
+clock ports a strong buffer, as in the partition. The models are written
 from the routed partition, one corner per session, from an SDC without
 driving cells, because the top's own cells drive the partition's pins. A project script times both levels
 flat, because the top's own timing leaves out paths inside the

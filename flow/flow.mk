@@ -81,10 +81,14 @@ tile_seq-eco: tile_seq-route
 TILE_SEQ_RESULTS := $(TILE_SEQ_BUILD)/orfs/results/$(PLATFORM)/tile_seq/base
 
 tile_seq-final: tile_seq-route
-	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.odb -l $(TILE_SEQ_BUILD)/logs/6_final.log \
+	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.spef -l $(TILE_SEQ_BUILD)/logs/6_final.log \
 	  -i "$(TILE_SEQ_BUILD)/5_route.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/final.tcl $(TILE_SEQ_DIR)/func.sdc \
-	      $(FLOW_DIR)/scripts/report_stage.tcl" -- \
+	      $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(TILE_SEQ_DIR)/final.tcl)
+	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.odb -l $(TILE_SEQ_BUILD)/logs/6_swap.log \
+	  -i "$(TILE_SEQ_BUILD)/6_routed.odb $(TILE_SEQ_BUILD)/reports/vt_swaps.txt $(TILE_SEQ_INPUTS) \
+	      $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
+	  env VT_SWAP_APPLY=1 $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(FLOW_DIR)/scripts/vt_swap.tcl)
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.gds -l $(TILE_SEQ_BUILD)/logs/6_gds.log \
 	  -i "$(TILE_SEQ_BUILD)/6_final.odb $(TILE_SEQ_DIR)/config.mk $(FLOW_DIR)/common.mk" -- \
 	  sh -c "mkdir -p $(TILE_SEQ_RESULTS) && cp $(TILE_SEQ_BUILD)/6_final.def $(TILE_SEQ_RESULTS)/ && \

@@ -259,12 +259,13 @@ repair_timing -setup -setup_margin $setup_margin
 # The platform bars the HB delay cells with every other x0.67 cell. Freed for
 # hold repair alone, one of them stands for two or three plain buffers.
 # Functional mode holds scan_en by case analysis, which hides its hold paths
-# into the scan enables, so a second round runs with scan_en free. It may
-# break setup on those paths, which only shift mode times (at 100 MHz).
+# into the scan enables, so a second round runs with scan_en free. Allowed to
+# break setup, that round put delay cells on the dma_valid input's long path
+# (-70 ps), so it keeps setup here.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 set_dont_use $hold_delay_cells
 

@@ -15,12 +15,11 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/kanun_seq/func.sdc
 
 # ---------------------------------------------------------------- database
-# Written ahead of extraction, which drops the router's patches.
+# Written ahead of extraction, which drops the router's patches. The final
+# database, DEF and netlist follow from it once the swaps below are applied.
 global_connect
 check_placement -verbose
-write_db  $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_db $build_dir/6_routed.odb
 
 # ---------------------------------------------------------------- parasitics
 # The kit has one set of extraction rules, so both corners read one SPEF.
@@ -46,3 +45,8 @@ set report [open $build_dir/reports/final.txt a]
 puts $report [format "router markers   %6d" $drc_markers]
 puts $report [format "antenna nets     %6d" $antenna_nets]
 close $report
+
+# ---------------------------------------------------------------- threshold swaps
+source $flow_dir/scripts/vt_swap.tcl
+set stage final_swapped
+source $flow_dir/scripts/report_stage.tcl

@@ -140,8 +140,45 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+
+# ---------------------------------------------------------------- hold leftovers
+# Repair leaves endpoints whose whole fan-in also carries a setup-critical
+# path, such as dma_valid into u_dma_steer. A delay cell at the endpoint's
+# own pin mends them where its setup slack allows.
+# Delays are rough figures at FF; the cells are chained as far as needed.
+set delay_cells {HB1xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R 30 HB3xp67_ASAP7_75t_R 45 HB4xp67_ASAP7_75t_R 60}
+# The path ends go stale at the next timing query, so they are read first.
+set shortfalls {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -slack_max 0.0] {
+  if {[$path_end is_check]} {
+    lappend shortfalls [list [get_full_name [$path_end pin]] \
+      [expr {$hold_margin - [sta::time_sta_ui [$path_end slack]]}]]
+  }
+}
+set leftover 0
+foreach shortfall $shortfalls {
+  lassign $shortfall pin_name deficit
+  set pin [get_pins $pin_name]
+  set room [expr {[get_property $pin slack_max] - $setup_margin}]
+  if {$room < 2 * $deficit} {
+    puts "grt: hold at $pin_name left, [format %.1f $deficit] ps short, [format %.1f $room] ps of setup"
+    continue
+  }
+  while {$deficit > 0} {
+    foreach {cell covers} $delay_cells {
+      if {$covers >= $deficit} {
+        break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name hold_pin_$leftover -net_name hold_pin_net_$leftover
+    set deficit [expr {$deficit - $covers}]
+    incr leftover
+  }
+}
+puts "grt: $leftover delay cells at hold endpoints"
 set_dont_use $hold_delay_cells
 
 global_route -start_incremental -allow_congestion

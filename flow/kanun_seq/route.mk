@@ -40,11 +40,16 @@ KANUN_SEQ_GDS_LEFS   = $(shell sed -n 's/^ADDITIONAL_LEFS: *//p' $(KANUN_SEQ_BUI
 TILE_SEQ_GDS        := $(BUILD_ROOT)/tile_seq/6_final.gds
 
 kanun_seq-final: kanun_seq-route
-	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.odb -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.spef -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
 	  -i "$(KANUN_SEQ_BUILD)/5_route.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
-	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl" -- \
+	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/final.tcl)
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.odb -l $(KANUN_SEQ_BUILD)/logs/6_swap.log \
+	  -i "$(KANUN_SEQ_BUILD)/6_routed.odb $(KANUN_SEQ_BUILD)/reports/vt_swaps.txt $(KANUN_SEQ_STAGE_INPUTS) \
+	      $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
+	  env VT_SWAP_APPLY=1 TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(FLOW_DIR)/scripts/vt_swap.tcl)
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.gds -l $(KANUN_SEQ_BUILD)/logs/6_gds.log \
 	  -i "$(KANUN_SEQ_BUILD)/6_final.odb $(KANUN_SEQ_BUILD)/platform.txt $(TILE_SEQ_VIEWS)/tile_seq.lef \
 	      $(TILE_SEQ_GDS) $(KANUN_SEQ_DIR)/config.mk $(KANUN_SEQ_DIR)/route.mk $(FLOW_DIR)/common.mk" -- \

@@ -20,8 +20,7 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------- antennas
 set antenna_nets [check_antennas -report_file $build_dir/reports/antenna_route.txt]

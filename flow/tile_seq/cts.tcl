@@ -75,8 +75,10 @@ proc driver_location {net} {
 }
 
 # Each SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so
-# it gets a buffer of its own, driven from the net above the nearest leaf.
-# Joined straight to a leaf, it made that leaf's registers late and slow.
+# each macro gets a clock buffer of its own, driven from the net above the
+# leaf nearest its clock pins. Joined straight to a leaf, a macro made that
+# leaf's registers late and slow. The buffer stands a little away from the
+# macro's halo, where the row's rails have a strap close by.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -86,11 +88,18 @@ proc driver_of {net} {
   return NULL
 }
 
-set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
-set report [open $build_dir/reports/cts_macro_clocks.txt w]
-set index 0
+set macro_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+
+set macro_clock_master [[ord::get_db] findMaster $clock_root_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $build_dir/reports/cts_macro_clocks.txt w]
+set index 0
+dict for {macro_name entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best NULL
   set best_distance 1e18
@@ -113,11 +122,12 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  # Just outside the macro's halo on the pin's side, so that the buffer
-  # joins the fence there rather than being pushed far off by legalization
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+
   set macro_box [[$iterm getInst] getBBox]
-  set step [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  set step [expr {round(($macro_halo + $macro_clock_offset) * $dbu)}]
   if {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])} {
     set buffer_x [expr {[$macro_box xMax] + $step}]
   } else {
@@ -125,8 +135,8 @@ foreach entry $macro_clocks {
   }
   $buffer setLocation $buffer_x [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts $report [format "%-40s %-18s from %-32s %7.1f um" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-    clkbuf_macro_$index [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts $report [format "%-32s %d pins  %-18s from %-32s %7.1f um" $macro_name [llength $entries] \
+    clkbuf_macro_$index [$parent getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
 close $report

@@ -51,6 +51,18 @@ source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
+# ---------------------------------------------------------------- second setup round
+# Legalization and the incremental route lengthen some repaired nets, such as
+# the reset's tree into the clock gate enables (-29 ps in run tile-r5's first
+# global route), so setup is repaired once more on the new routes. Removing
+# buffers here would undo hold repair.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+global_route -start_incremental
+source $flow_dir/scripts/fence_buffers.tcl
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair2.rpt
+
 # ---------------------------------------------------------------- antennas
 # The kit's technology LEF has no antenna rules, so this normally finds none.
 set antenna_nets [check_antennas -report_file $build_dir/reports/antenna_grt.txt]

@@ -57,10 +57,11 @@ set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_R
 set clock_buffers        {BUFx12f_ASAP7_75t_R}
 set macro_clock_pins     {clk rclk wclk}
+set macro_clock_offset   2.5         ;# um from a macro's halo to its clock buffer
 set hold_margin          15.0        ;# ps, for routing and the top's flat timing
 set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set setup_margin         30.0        ;# ps, routing took 33 ps from the worst path
-set slew_margin          20          ;# percent, on placement estimates
+set setup_margin         45.0        ;# ps, routing took 33 to 38 ps from the worst path
+set slew_margin          35          ;# percent, on placement estimates
 
 # ---------------------------------------------------------------- routing
 set layer_adjustment     {M2 0.50 M3 0.15 M4 0.30 M5 0.10}
