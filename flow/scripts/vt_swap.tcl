@@ -109,6 +109,108 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   }
 }
 
+# ---------------------------------------------------------------- slew
+# Pins over the slew limit after routing sit at the end of long nets, such as
+# those from the channel mouths. Their drivers move one flavour faster, which
+# steepens the edge without touching the wires.
+proc swap_faster {name} {
+  global db
+  set from [get_property [get_cells $name] ref_name]
+  set to [faster_master $from]
+  if {$to eq "" || [$db findMaster $to] eq "NULL"} {
+    return {}
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+  return [list [list $name $from $to]]
+}
+
+proc take_back {swaps} {
+  foreach swap $swaps {
+    lassign $swap name from to
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$from] 0]
+  }
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set slew_report $build_dir/reports/vt_slew_$round.txt
+  report_check_types -max_slew -violators > $slew_report
+  set drivers {}
+  foreach line [split [exec cat $slew_report] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set round_swaps {}
+  foreach name [lsort -unique $drivers] {
+    set round_swaps [concat $round_swaps [swap_faster $name]]
+  }
+  if {![llength $round_swaps]} {
+    break
+  }
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  if {$hold < 0} {
+    take_back $round_swaps
+    puts "vt_swap: slew round $round taken back, fast hold would be [format %.1f $hold] ps"
+    break
+  }
+  set chosen [concat $chosen $round_swaps]
+  puts "vt_swap: slew round $round, [llength $round_swaps] drivers swapped"
+}
+
+# ---------------------------------------------------------------- clock leaves
+# Port registers must arrive within 5% of the period of the mean. The leaf
+# buffers of those that come late move one flavour faster.
+if {[info exists port_register_pattern]} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set leaves {}
+  dict for {pin corners} $latencies {
+    set behind [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+    set register [get_full_name [$pin instance]]
+    if {$behind > $port_skew_target && [regexp $port_register_pattern $register]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend leaves [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  set leaf_swaps {}
+  foreach name [lsort -unique $leaves] {
+    set leaf_swaps [concat $leaf_swaps [swap_faster $name]]
+  }
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  if {$hold < 0} {
+    take_back $leaf_swaps
+    puts "vt_swap: clock leaves taken back, fast hold would be [format %.1f $hold] ps"
+  } else {
+    set chosen [concat $chosen $leaf_swaps]
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set sum 0.0
+    dict for {pin corners} $latencies {
+      set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set mean [expr {$sum / [dict size $latencies]}]
+    set worst 0.0
+    dict for {pin corners} $latencies {
+      if {[regexp $port_register_pattern [get_full_name [$pin instance]]]} {
+        set worst [expr {max($worst, abs([sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]))}]
+      }
+    }
+    puts [format "vt_swap: %d clock leaf buffers swapped, port registers within %.1f ps of the mean at SS" \
+      [llength $leaf_swaps] $worst]
+  }
+}
+
 set swaps [open $swap_file w]
 puts $swaps "# instance from to, written by flow/scripts/vt_swap.tcl"
 foreach swap $chosen {

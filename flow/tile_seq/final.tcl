@@ -37,6 +37,9 @@ puts $report [format "antenna nets     %6d" $antenna_nets]
 close $report
 
 # ---------------------------------------------------------------- threshold swaps
+# The port registers lie in the edge modules
+set port_register_pattern {^u_(west|east)\.}
+set port_skew_target      50.0       ;# ps behind the mean at SS, against 62.5
 source $flow_dir/scripts/vt_swap.tcl
 set stage final_swapped
 source $flow_dir/scripts/report_stage.tcl
