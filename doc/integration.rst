@@ -212,9 +212,12 @@ placed. The partition's routed flow writes them again from its routed
 database and parasitics. When the routed flow has run,
 ``build/tile_seq/`` also holds the routed database ``6_final.odb``, its
 GDS ``6_final.gds``, the final netlist ``6_final.v`` and the parasitics
-``6_final.spef`` (one RC set in the kit). The top's flow ends at
-placement, and the ECO of stepping B is not in the flow yet, so neither
-the top's views nor those of stepping B are produced yet.
+``6_final.spef`` (one RC set in the kit). The top's flow continues on
+the routed partition's views through its clock tree and routing to its
+own GDS, into which the partition's GDS is merged. ``make handoff``
+gathers GDS, LEF, Liberty, netlist, SPEF and the SDCs of both levels in
+``build/handoff/``. The ECO of stepping B is not in the flow yet, so its
+views are not produced yet.
 
 Each Liberty view is written in a session with one corner loaded, from
 an SDC without driving cells, so that the view's clock-to-output times

@@ -959,23 +959,28 @@ Sign-off is the installed ``signoff`` command, with
 the locked limits, and stepping B as a variant of each. Project scripts
 cover the rest. They are listed below with the state of each.
 
-==============================  ==============================================  ====================================
-Script                          Checks                                          State
-==============================  ==============================================  ====================================
-Four-state simulation (Icarus)  No control output is unknown after reset        ``tests/xcheck/run.sh``
-Floorplan and scan targets      Utilization, macros, channel widths, soft       ``check_partition.tcl``, partition
-                                blockages, halos, pin sides, read check         only, in CI
-                                density, copy separation, chains, layers
-Copy registers                  Each lockstep copy keeps its registers apart    ``check_copies.tcl``, sequencer
-                                in the netlist                                  copies, in CI
-Constraints                     Both modes' SDC, supply connections and         ``check_constraints.tcl``, partition
-                                placement of the placed database                only, in CI
-Scan shift simulation           A pattern through each chain of both levels     not written yet
-Flat timing                     Both levels together, every mode and corner     not written yet
-IR sum                          Top and partition drops of each rail against    not written yet
+==============================  ==============================================  ======================================
+Script                          Checks                                          Where it runs
+==============================  ==============================================  ======================================
+Four-state simulation (Icarus)  No control output is unknown after reset        ``tests/xcheck/run.sh``, in CI
+Partition floorplan and scan    Utilization, macros, channel widths, soft       ``check_partition.tcl``, in CI
+                                blockages, halos, pin sides, read check
+                                density, copy separation, SLVT share, chains,
+                                layers
+Top floorplan and scan          Partition stack and east edges, strips, 1.6:1   ``check_top.tcl``,
+                                outline, dispatcher copy separation, SLVT       ``make kanun_seq-checks``
+                                share, port sides, layers, chains 16 and 17
+Copy registers                  Each lockstep copy keeps its registers apart    ``check_copies.tcl``, both levels,
+                                in the netlist                                  in CI
+Constraints                     Both modes' SDC, supply connections and         ``check_constraints.tcl``, partition,
+                                placement of the placed database                in CI
+Scan shift simulation           A pattern through each chain of both levels     ``tests/scan/run.sh``, partition in CI
+Flat timing                     Both levels' netlists and SPEFs, every mode     ``flat_timing.tcl``, ``make
+                                and corner, with the clock arrival of the       flat-timing``
+                                spine and of each partition
+IR sum                          Top and partition drops of each rail against    ``ir_sum.py``, ``make ir-sum``
                                 3%
-SLVT share                      At most 35% of cells at each level              reported by the floorplan only
-==============================  ==============================================  ====================================
+==============================  ==============================================  ======================================
 
 The sequencer copies, the dispatcher copies, the comparators and the
 per-tile retiming stages are kept as separate hierarchy through
@@ -985,7 +990,7 @@ CI runs on every landing (``make ci``). It runs the sign-off command on
 the lock, the design and the bench, and the mutation check, at both
 levels, the flow of the partition through placement with the checks
 marked above, and the early sign-off of each level. Coverage is added
-from RTL freeze on. The partition's flow continues through the clock
-tree and routing to its GDS, and the top's flow ends at placement, so
-no target yet rebuilds both levels to GDS. Every figure in this
-document is an estimate until the run records give the measured value.
+from RTL freeze on. ``make signoff`` rebuilds both levels to GDS, runs
+the sign-off command on each and then every script above, and ends with
+a summary of what passed. Every figure in this document is an estimate
+until the run records give the measured value.

@@ -80,9 +80,9 @@ tile_seq-eco: tile_seq-route
 # has no layout, so it stays an empty black box, as the SRAMs do.
 TILE_SEQ_RESULTS := $(TILE_SEQ_BUILD)/orfs/results/$(PLATFORM)/tile_seq/base
 
-tile_seq-final: tile_seq-route
+tile_seq-final: tile_seq-eco
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.spef -l $(TILE_SEQ_BUILD)/logs/6_final.log \
-	  -i "$(TILE_SEQ_BUILD)/5_route.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/final.tcl $(TILE_SEQ_DIR)/func.sdc \
+	  -i "$(TILE_SEQ_BUILD)/5_eco.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/final.tcl $(TILE_SEQ_DIR)/func.sdc \
 	      $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(TILE_SEQ_DIR)/final.tcl)
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.odb -l $(TILE_SEQ_BUILD)/logs/6_swap.log \

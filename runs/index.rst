@@ -24,6 +24,15 @@ tile-g3     tile_seq   global rt   -21.9          -21.9     -19.5     0         
 tile-r3     tile_seq   routed      -54.9          -92.1     -18.6     0           2      11,484
 top-p3      kanun_seq  placement   +137.8 ideal   0         not run   2,859 (GR)  n/a    69,984
 tile-e4     tile_seq   ECO         stopped        n/a       n/a       n/a         n/a    11,484
+top-a4      kanun_seq  placement   n/a            n/a       not run   82 (GR)     n/a    69,984
+tile-p4     tile_seq   placement   -15.5 ideal    -39.6     not run   not run     n/a    11,484
+tile-c4     tile_seq   clock tree  +37.5          0         +5.2      not run     n/a    11,484
+tile-g4     tile_seq   global rt   +33.2          0         +8.3      0           n/a    11,484
+tile-r4     tile_seq   routed      -5.4           -6.3      +6.1      0           1      11,484
+tile-r5     tile_seq   routed      +43.1          0         +12.5     0           0      11,484
+top-p5      kanun_seq  placement   +154.8 ideal   0         not run   not run     n/a    69,984
+top-c5      kanun_seq  clock tree  +1.4           0         -54.5     not run     n/a    69,984
+top-g5      kanun_seq  global rt   -14.5          -18.5     -38.9     0           n/a    69,984
 ==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -36,5 +45,7 @@ Record                     Runs
 ``function-slang.rst``     fn-m1 to fn-m5: mutation check on the design as read
 ``tile_seq-p3.rst``        tile-p3, tile-c3, tile-g3: 1.6:1 partition
 ``tile_seq-r3.rst``        tile-r3, tile-e4: routed partition, sign-off run, ECO attempt
+``tile_seq-r4.rst``        tile-p4 to tile-r5: clock tree rework, swap ECO, sign-off
+``kanun_seq-r5.rst``       top-a4, top-p5 to top-r5: tile pin fields, routed top
 ``own-checks.rst``         the project's own checks on bad inputs
 =========================  ===================================================

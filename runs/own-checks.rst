@@ -15,4 +15,12 @@ Check                                   Bad input                               
 ``tests/scan/run.sh``                   one entry removed from a chain file                         chain 2 fails, exit 1
 ``tests/scan/run.sh``                   one clock gate's test enable tied low                       chain 2 fails (X and wrong bits), exit 1
 ``model/murphi/run_models.sh``          models with a deadlock and with a broken invariant          run failed
+``flow/scripts/check_top.tcl``          partition moved, flipped and mis-stacked, SLVT-only cells,  11 FAIL lines, exit 1
+                                        a moved port, an M8 wire, a dispatcher cell beside copy A
+``flow/scripts/check_top.tcl``          partitions swapped, lockup latch bypassed, chain 16 cut     11 FAIL lines, exit 1
+``flow/scripts/check_partition.tcl``    every RVT cell of the placed partition swapped to SLVT      SLVT 90.4% FAIL, exit 1
+``flow/scripts/flat_timing.tcl``        top netlist or SPEF missing; ``u_tile3`` renamed            exit 1, copies and parasitics FAIL
+``flow/scripts/flat_timing.tcl``        placed top netlist without a clock tree or a SPEF           every session FAIL, exit 1
+``flow/scripts/ir_sum.py``              missing top report, unparsable item, one-level rail         exit 1 each
+``flow/scripts/ir_sum.py``              test report of 2.70% VSS at the top (``tests/cases``)       3.076% FAIL, exit 1
 ======================================  ==========================================================  ========================================

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
+set eco_slew_margin 10               ;# percent
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/$::env(LEVEL)/settings.tcl
 read_db $build_dir/5_route.odb
@@ -62,64 +63,32 @@ remove_fillers
 global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_start.rpt
 global_route -start_incremental -allow_congestion
 
-# ---------------------------------------------------------------- design and setup repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# ---------------------------------------------------------------- hold repair
-# Functional mode holds scan_en by case analysis, which hides its hold paths
-# into the scan enables. A second round runs with scan_en free, and may break
-# setup on those paths, since only shift mode times them (at 100 MHz).
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports $scan_enable]
-set_dont_use $hold_delay_cells
-
-# ---------------------------------------------------------------- clock leaves
-# Leaf drivers whose sinks see a slow clock edge, or whose port registers
-# arrive far behind the mean, are upsized in place.
-set clock_upsize_cell  BUFx16f_ASAP7_75t_R
-set clock_slew_limit   75.0          ;# ps at the slow corner, 60 ps at typical
-set port_skew_limit    50.0          ;# ps behind the mean at the slow corner
-
-# The retiming registers behind the ports sit in the edge modules.
-set port_register_pattern {^u_(west|east)\.}
-
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-set slow_sum 0.0
-dict for {pin corners} $latencies {
-  set slow_sum [expr {$slow_sum + [dict get $corners slow]}]
+# ---------------------------------------------------------------- slew repair
+# Timing is closed by the threshold swaps of the final stage. What routing
+# leaves over the slew limit, on long nets from the channel mouths and on
+# scan connections, needs buffers, and so new wires.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set slow_mean [expr {$slow_sum / [dict size $latencies]}]
-
-set late_leaves {}
-dict for {pin corners} $latencies {
-  set behind [expr {[sta::time_sta_ui [expr {[dict get $corners slow] - $slow_mean}]]}]
-  set slew [get_property $pin slew_max]
-  set register [get_full_name [$pin instance]]
-  if {$slew > $clock_slew_limit || ($behind > $port_skew_limit && [regexp $port_register_pattern $register])} {
-    set driver [sta::sta_to_db_inst [$pin instance]]
-    set net [[$driver findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set late_leaves [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-}
-
-set upsize_master [[ord::get_db] findMaster $clock_upsize_cell]
-dict for {name inst} $late_leaves {
-  if {[[$inst getMaster] getName] ne $clock_upsize_cell} {
-    $inst swapMaster $upsize_master
-    puts "eco: $name upsized to $clock_upsize_cell"
-  }
-}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # ---------------------------------------------------------------- legalization
+# Cells that kept their master are held, so that only new and resized cells
+# move and few finished wires are lost.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------- changed nets
@@ -137,15 +106,6 @@ dict for {name terms} $after {
   }
 }
 
-# Data B's rd_out[37] left an M4 short beside the macro's VSS bar.
-set reroute_pins {u_bank_b.u_data.u_macro rd_out[37]}
-foreach {name pin} $reroute_pins {
-  set net [[[$block findInst $name] findITerm $pin] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: [$net getName] rerouted"
-}
 puts "eco: $changed nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
 

@@ -5,7 +5,7 @@
 set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/tile_seq/settings.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 source $platform(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $flow_dir/tile_seq/func.sdc
