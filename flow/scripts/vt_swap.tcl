@@ -55,12 +55,16 @@ if {[info exists ::env(VT_SWAP_APPLY)]} {
 proc data_path_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
+    # Ports have no instance of their own
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
     set inst [$pin instance]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || $inst eq ""} {
       continue
     }
     lappend cells [get_full_name $inst]
-    if {[get_property $pin direction] eq "input" && [string match */CLK [get_full_name $pin]]} {
+    if {[string match */CLK [get_full_name $pin]]} {
       break
     }
   }
@@ -80,7 +84,11 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   set candidates [lsort -unique $candidates]
   set round_swaps {}
   foreach name $candidates {
-    set from [get_property [get_cells $name] ref_name]
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      continue
+    }
+    set from [get_property $cell ref_name]
     set to [faster_master $from]
     if {$to eq "" || [$db findMaster $to] eq "NULL"} {
       continue
@@ -115,7 +123,11 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
 # steepens the edge without touching the wires.
 proc swap_faster {name} {
   global db
-  set from [get_property [get_cells $name] ref_name]
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    return {}
+  }
+  set from [get_property $cell ref_name]
   set to [faster_master $from]
   if {$to eq "" || [$db findMaster $to] eq "NULL"} {
     return {}
