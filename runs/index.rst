@@ -33,6 +33,8 @@ tile-r5     tile_seq   routed      +43.1          0         +12.5     0         
 top-p5      kanun_seq  placement   +154.8 ideal   0         not run   not run     n/a    69,984
 top-c5      kanun_seq  clock tree  +1.4           0         -54.5     not run     n/a    69,984
 top-g5      kanun_seq  global rt   -14.5          -18.5     -38.9     0           n/a    69,984
+tile-e6     tile_seq   ECO         +20.1          0         +12.5     0           0      11,484
+top-r5      kanun_seq  routed      -57.0          -162.8    -7.8 TT   0           12     69,984
 ==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -45,7 +47,7 @@ Record                     Runs
 ``function-slang.rst``     fn-m1 to fn-m5: mutation check on the design as read
 ``tile_seq-p3.rst``        tile-p3, tile-c3, tile-g3: 1.6:1 partition
 ``tile_seq-r3.rst``        tile-r3, tile-e4: routed partition, sign-off run, ECO attempt
-``tile_seq-r4.rst``        tile-p4 to tile-r5: clock tree rework, swap ECO, sign-off
+``tile_seq-r4.rst``        tile-p4 to tile-e6: clock tree rework, swap and slew ECOs, sign-off
 ``kanun_seq-r5.rst``       top-a4, top-p5 to top-r5: tile pin fields, routed top
 ``own-checks.rst``         the project's own checks on bad inputs
 =========================  ===================================================

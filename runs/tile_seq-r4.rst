@@ -163,3 +163,17 @@ The remaining slew misses lie on nets from the channel mouth buffers and
 on a few scan connections, whose drivers are already of the fastest
 flavour or too weak for the wire. They need buffers, so a slew ECO with
 an incremental reroute follows the route (``make tile_seq-eco``).
+
+6 Run tile-e6: slew ECO
+=======================
+
+``make tile_seq-eco`` extracts the routed partition in a session of its
+own, repairs slew with a 10% margin (58 violations, 51 buffers), holds
+every cell whose master is unchanged during legalization and reroutes
+the 101 changed nets. The reroute took 14 minutes and left no marker.
+The final stage then chose 12 setup swaps, 2 slew swaps and 10 clock
+leaf swaps. The whole sign-off gave SIGNOFF OPEN with 26 checks passing:
+setup +20.1 ps at SS, hold +12.5 ps at FF, port skew 58.7 ps, clock-pin
+slew 40.0 ps, IR 0.414%, no router marker, and 2 pins over the slew limit
+(393 ps on ``mouth_buffer_9660_307/A``, 375 ps on ``_2161_/A``), which
+stand in ``signoff/pending``.
