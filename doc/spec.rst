@@ -933,12 +933,19 @@ interface (section 4).
 -------------------
 
 The change was planned at about 60 gates and two flops per partition, in
-the read check beside the activation macros. Synthesized, it is 17 gates
-and four flops: the two refusal flops, and the bank of the read at the
-capture and read stages, which the base revision carries but never reads,
-so its synthesis removes them. Every pin it needs exists in
-the base revision, and the replay clear is the partition's restart,
-which the base read check already receives and leaves unused.
+the read check beside the activation macros. It is a module of its own
+inside the read check (``tile_read_refusal``), synthesized as kept
+hierarchy, with 13 gates and six flops: the two refusal flops and a bank
+pipeline of four stages that follows the read check's own from the issue
+register. The base read check carries the bank of each read but never
+reads it, so its synthesis removes those flops. A refusal that used the
+read check's own pipeline added cells to the read check, and ABC, which
+maps each kept module as one network, then remapped the unchanged CRC
+check so that its equivalence with the base layout could not be decided.
+With the refusal kept apart, the read check synthesizes to exactly the
+base revision's gates. Every pin the change needs exists in the base
+revision, and the replay clear is the partition's restart, which the base
+read check already receives and leaves unused.
 
 Stepping B is made by an ECO script on the routed base partition, with
 the RTL change as a patch in ``eco/`` that make applies to a copy.

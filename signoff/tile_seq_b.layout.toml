@@ -14,8 +14,8 @@ gds   = "build/stepb/tile_seq/6_final.gds"
 [frozen]
 start  = "build/tile_seq/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["u_read_check/capture_bank*", "u_read_check/read_bank*", "u_read_check/refused_a*", "u_read_check/refused_b*"]
-reason = "the four flip-flops that stepping B adds to the read check (the bank carried to the read stage and one refusal bit per bank) are new sinks on existing leaves of the port's clock tree"
+except = ["u_read_check/u_refusal/*"]
+reason = "the six flip-flops that stepping B adds in the read check's refusal module (its bank pipeline of four stages and one refusal bit per bank) are new sinks on existing leaves of the port's clock tree"
 
 # ---------------------------------------------------------------- size of the ECO
 [[goal]]
