@@ -80,14 +80,19 @@ tile_seq-route: tile_seq-grt
 	  -i "$(TILE_SEQ_BUILD)/5_grt.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/route.tcl" -- \
 	  $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(TILE_SEQ_DIR)/route.tcl)
 
-# Two ECO rounds, each on the extraction of the database before it. A length
-# bound of 40 um (ECO_MAX_WIRE) changed 3,123 nets and the reroute did not
-# converge (run tile-e9), so the partition sets none.
+# Three ECO rounds, each on the extraction of the database before it. A
+# round times the nets that its own buffers create without wire; the next
+# round sees them extracted. After two rounds one repair buffer's net was
+# left at 499 ps once routed (run tile-e8, 37 pins), so a third round
+# repairs what the second created. A length bound of 40 um (ECO_MAX_WIRE)
+# changed 3,123 nets and the reroute did not converge (run tile-e9), so the
+# partition sets none.
 TILE_SEQ_ECO_ENV :=
 
 tile_seq-eco: tile_seq-route
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco2,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 
 # The DEF is streamed by ORFS with the platform's layer map. The fakeregfile
 # has no layout, so it stays an empty black box, as the SRAMs do.

@@ -473,6 +473,40 @@ foreach index {0 1 2 3} {
     [expr {$tile_y($index) - $strip + $macro_halo}] $core_x1 [expr {$tile_y($index) - $macro_halo}] $buffers
 }
 
+# ---------------------------------------------------------------- tie cells
+# Synthesis drives each constant from one tie cell. One tie reached 71 loads
+# from the spine to the ring reset synchronizer at the north edge, with
+# 722 ps of slew (run top-r6). Each load gets its own tie, in its fence.
+foreach {cell port} [concat $platform(TIEHI_CELL_AND_PORT) $platform(TIELO_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
+set tie_cells [list [lindex $platform(TIEHI_CELL_AND_PORT) 0] [lindex $platform(TIELO_CELL_AND_PORT) 0]]
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tie_cells} {
+    continue
+  }
+  incr ties
+  if {[$inst getGroup] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set group [[$load getInst] getGroup]
+      if {$load ne $iterm && $group ne "NULL"} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+puts $report [format "tie cells          %6d" $ties]
+
 # ---------------------------------------------------------------- rows and taps
 tapcell -distance 25 \
   -tapcell_master $platform(TAP_CELL_NAME) -endcap_master $platform(TAP_CELL_NAME) \

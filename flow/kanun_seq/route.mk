@@ -29,10 +29,13 @@ kanun_seq-route: kanun_seq-grt
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/route.tcl)
 
-# Two ECO rounds, each on the extraction of the database before it
+# One ECO round on the extraction of the routed top. The top's detailed
+# route of a round took 40 minutes on six threads before it stopped on a pin
+# without access point, and as long again after, for 9 slew pins and a
+# hold miss of 31.9 ps before the round (run top-r6). What the round's own
+# buffers leave is taken by the final stage's threshold swaps.
 kanun_seq-eco: kanun_seq-route
-	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_route,5_eco1,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc,TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS))
-	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_eco1,5_eco,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc,TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS))
+	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_route,5_eco,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc,TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS))
 
 # ---------------------------------------------------------------- final and GDS
 # config.mk serves synthesis and names neither the partition's LEF nor its
