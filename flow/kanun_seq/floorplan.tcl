@@ -477,6 +477,8 @@ foreach index {0 1 2 3} {
 # Synthesis drives each constant from one tie cell. One tie reached 71 loads
 # from the spine to the ring reset synchronizer at the north edge, with
 # 722 ps of slew (run top-r6). Each load gets its own tie, in its fence.
+# The ties of macro pins are put beside the macro, off the rows, so all wait
+# for placement.
 foreach {cell port} [concat $platform(TIEHI_CELL_AND_PORT) $platform(TIELO_CELL_AND_PORT)] {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
@@ -489,6 +491,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr ties
+  $inst setPlacementStatus NONE
   if {[$inst getGroup] ne "NULL"} {
     continue
   }
