@@ -189,7 +189,9 @@ estimate_parasitics -placement
 # Sign-off holds every register clock pin to 60 ps at TT. The builder leaves
 # clock gates driving their registers straight, and an ICGx1 on a wide
 # register group reached 117 ps. Each driver of a pin over the bound here,
-# at SS, is upsized, and a strongest driver is split in two.
+# at SS, is upsized, and a strongest driver is split in two. The tree's own
+# buffers are held to the same bound: one BUFx12f drove 16 leaf buffers at
+# 154 ps, which put its leaves 200 ps late (run top-r7).
 set clock_pin_slew_bound  75.0     ;# ps at SS, about 50 ps at TT
 set gate_sizes            {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set buffer_sizes          {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -265,8 +267,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set worst_slew {}
   set clock_pins [sta::all_registers -clock_pins]
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
       lappend clock_pins [exact_pin [$inst getName]/CLK]
+    } elseif {[string match BUF* $master_name] && [[$inst findITerm Y] getNet] ne "NULL"
+              && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+      lappend clock_pins [exact_pin [$inst getName]/A]
     }
   }
   foreach pin $clock_pins {
@@ -292,8 +298,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   dict for {name driver} $slow_drivers {
     set master_name [[$driver getMaster] getName]
     puts [format "cts:   %-40s %-22s %6.1f ps" $name $master_name [dict get $worst_slew $name]]
+    # The wire repair's buffers on the trunk come in other flavours
+    set flavour [lindex [regexp -inline {_ASAP7_75t_(R|L|SL)$} $master_name] 0]
     foreach sizes [list $gate_sizes $buffer_sizes] {
-      set index [lsearch $sizes $master_name]
+      set index [lsearch $sizes [regsub {_ASAP7_75t_(L|SL)$} $master_name _ASAP7_75t_R]]
       if {$index >= 0} {
         break
       }
@@ -303,7 +311,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
       continue
     }
     if {$index < [llength $sizes] - 1} {
-      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      set larger [regsub {_ASAP7_75t_R$} [lindex $sizes [expr {$index + 1}]] $flavour]
+      $driver swapMaster [[ord::get_db] findMaster $larger]
       continue
     }
     # Strongest already: the sinks are cut in two across their longer side,
