@@ -6,6 +6,7 @@ set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/tile_seq/settings.tcl
 source [file dirname [info script]]/netlist_diff.tcl
+source [file dirname [info script]]/census.tcl
 set base_dir $::env(BASE_DIR)
 read_db $base_dir/6_final.odb
 source $platform(SET_RC_TCL)
@@ -16,7 +17,7 @@ read_sdc $flow_dir/tile_seq/func.sdc
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
-set log   [open $build_dir/reports/eco.txt w]
+set log   [open $build_dir/reports/patch.txt w]
 
 set max_registers 16             ;# changed and new registers together
 set max_cells     200            ;# logic cells copied from the new netlist
@@ -29,15 +30,6 @@ proc note {text} {
 }
 
 # ---------------------------------------------------------------- starting point
-proc cell_census {} {
-  global block
-  set census {}
-  foreach inst [$block getInsts] {
-    dict set census [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $census
-}
-
 proc net_fingerprints {} {
   global block
   set prints {}
@@ -217,7 +209,7 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_start.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/reports/patch_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
 # ---------------------------------------------------------------- new registers
@@ -655,7 +647,7 @@ dict for {name terms} $nets_after {
   }
 }
 note "eco: [llength $rerouted] nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/patch_congestion.rpt
 
 # ---------------------------------------------------------------- fill
 # Decap cells carry metal, so a new fill would land on finished wires. The
@@ -735,80 +727,38 @@ check_placement -verbose
 # nets and routes the changed ones, and its later iterations clear what the
 # first leave at its worker tiles' edges.
 set eco_end_iteration 24
-detailed_route -droute_end_iter $eco_end_iteration -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antenna.txt]
+detailed_route -droute_end_iter $eco_end_iteration -output_drc $build_dir/reports/patch_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $build_dir/reports/patch_antenna.txt]
 if {$antenna_nets > 0} {
   repair_antennas -iterations $antenna_iterations
-  detailed_route -droute_end_iter $eco_end_iteration -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antenna.txt]
+  detailed_route -droute_end_iter $eco_end_iteration -output_drc $build_dir/reports/patch_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/reports/patch_antenna.txt]
 }
 note "eco: $antenna_nets nets break an antenna rule"
 
 # ---------------------------------------------------------------- counts
-set census_after [cell_census]
-set counts [dict create added {} removed {} moved {} resized {}]
-dict for {name entry} $census_after {
-  if {![dict exists $census_before $name]} {
-    dict lappend counts added $name
-    continue
-  }
-  lassign [dict get $census_before $name] master location orient
-  lassign $entry new_master new_location new_orient
-  if {$location ne $new_location || $orient ne $new_orient} {
-    dict lappend counts moved $name
-  }
-  if {$master ne $new_master} {
-    dict lappend counts resized $name
-  }
-}
-dict for {name entry} $census_before {
-  if {![dict exists $census_after $name]} {
-    dict lappend counts removed $name
-  }
-}
-
-proc is_fill {name census} {
-  set master [[ord::get_db] findMaster [lindex [dict get $census $name] 0]]
-  return [$master isFiller]
-}
-
-set report [open $build_dir/reports/eco_count.txt w]
-foreach kind {added moved removed resized} {
-  set fill 0
-  foreach name [dict get $counts $kind] {
-    set census [expr {$kind eq "removed" ? $census_before : $census_after}]
-    incr fill [is_fill $name $census]
-  }
-  set total [llength [dict get $counts $kind]]
-  puts $report [format "cells %-8s %5d   logic %5d   fill %5d" $kind $total [expr {$total - $fill}] $fill]
-}
-puts $report [format "nets rerouted  %5d" [llength $rerouted]]
-puts $report ""
-foreach kind {added moved removed resized} {
-  foreach name [lsort [dict get $counts $kind]] {
-    set census [expr {$kind eq "removed" ? $census_before : $census_after}]
-    if {![is_fill $name $census]} {
-      puts $report [format "%-8s %-48s %s" $kind $name [lindex [dict get $census $name] 0]]
-    }
-  }
-}
-close $report
+# The final stage counts again, after the ECO round and the swaps
+set census_file [open $build_dir/reports/base_census.txt w]
+puts $census_file $census_before
+close $census_file
+write_eco_count $census_before [cell_census] $build_dir/reports/patch_count.txt \
+  [format "nets rerouted  %5d" [llength $rerouted]]
 
 # ---------------------------------------------------------------- results
 # Written ahead of extraction, which drops the router's patches
-write_db      $build_dir/6_final.odb
-write_def     $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_db      $build_dir/5_patch.odb
+write_def     $build_dir/5_patch.def
+write_verilog $build_dir/5_patch.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform(RCX_RULES)
-write_spef $build_dir/6_final.spef
+write_spef $build_dir/5_patch.spef
 foreach corner [dict keys $timing_corners] {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $build_dir/5_patch.spef
 }
 
 # ---------------------------------------------------------------- timing
-set report [open $build_dir/reports/eco_timing.txt w]
+set report [open $build_dir/reports/patch_timing.txt w]
 foreach corner [dict keys $timing_corners] {
   foreach side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
@@ -819,7 +769,7 @@ foreach corner [dict keys $timing_corners] {
 close $report
 foreach name [concat $changed_registers $new_registers] {
   foreach side {max min} {
-    report_checks -path_delay $side -to [get_pins [database_name $name]/D] >> $build_dir/reports/eco_timing.txt
+    report_checks -path_delay $side -to [get_pins [database_name $name]/D] >> $build_dir/reports/patch_timing.txt
   }
 }
 close $log
