@@ -12,6 +12,14 @@ set_clock_uncertainty -setup 40  [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold  10  [get_clocks {core_clk ring_clk}]
 
+# No chain runs from a ring flop to a core flop: chain 17 passes from the
+# core flops through the lockup latch to the ring flops. Paths from the ring
+# clock to the core clock end on functional D inputs, which the scan muxes
+# do not select in this mode, and are the asynchronous handshake of the
+# functional mode. Their hold is cut. Hold from core to ring, the lockup
+# latch's included, stays checked.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
 # ---------------------------------------------------------------- drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -99,6 +107,12 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay -max 4000 {*}$core $scan_inputs
 set_input_delay -min 0    {*}$core $scan_inputs
 
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay -max 4000 {*}$core $scan_outputs
-set_output_delay -min 0    {*}$core $scan_outputs
+# Chain 17 ends on the ring flops, so its output counts from the ring clock
+set core_scan_outputs {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay -max 4000 {*}$core [get_ports $core_scan_outputs]
+set_output_delay -min 0    {*}$core [get_ports $core_scan_outputs]
+set_output_delay -max 4000 {*}$ring [get_ports {scan_out[17]}]
+set_output_delay -min 0    {*}$ring [get_ports {scan_out[17]}]
