@@ -45,6 +45,16 @@ top-c6      kanun_seq  clock tree  +2.2           0         -38.7     not run   
 top-g6      kanun_seq  global rt   -7.1           -7.1      -46.0     0           n/a    69,984
 top-r6      kanun_seq  routed      -21.8          -31.0     -31.9     0           0      69,984
 tile-b2     tile_seq   ECO (B)     -14.1          -38.6     -2.7      0           0      11,484
+tile-e10    tile_seq   ECO         +39.8          0         +10.3     0           0      11,484
+tile-x2     tile_seq   ECO (trial) n/a            n/a       n/a       0           0      11,484
+top-c7      kanun_seq  clock tree  -10.5          -10.5     -72.4     not run     n/a    69,984
+top-g7      kanun_seq  global rt   -2.5           -2.5      -96.4     n/a         n/a    69,984
+top-c8      kanun_seq  clock tree  -8.8           -23.9     +7.9      not run     n/a    69,984
+top-g8      kanun_seq  global rt   +0.1           0         +10.0     0           n/a    69,984
+top-r8      kanun_seq  routed      -20.9          -66.8     -11.4     0           0      69,984
+top-e8      kanun_seq  ECO         +25.0          0         +1.8      0           0      69,984
+tile-b3     tile_seq   ECO (B)     +39.3          0         +9.0      0           0      11,484
+tile-e11    tile_seq   ECO         +36.4          0         +10.3     0           0      11,484
 ==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -64,5 +74,8 @@ Record                     Runs
 ``tile_seq-r7.rst``        tile-r7 to tile-e9: ECO rounds on the partition
 ``kanun_seq-r6.rst``       top-p6 to top-r6: new grid, abstract, clock slew
 ``tile_seq-b.rst``         tile-b1, tile-b2: stepping B ECO of the partition
+``tile_seq-e10.rst``       tile-e10, tile-x1, tile-x2, tile-e11: slew of the ECO buffers
+``kanun_seq-r8.rst``       top-c7 to top-e8: tree slew repair, one ECO round, sign-off
+``tile_seq-b3.rst``        tile-b3: stepping B with a kept refusal module, timing repair
 ``own-checks.rst``         the project's own checks on bad inputs
 =========================  ===================================================

@@ -87,10 +87,102 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# ---------------------------------------------------------------- long nets
+# repair_design times the nets that it changes without wire. In earlier
+# rounds it left BUFx2 on 40 to 50 um of wire and a BUFx16f whose 25 loads
+# lie 50 um away, all near 500 ps once extracted, and it does not mend them
+# in a later round either (run tile-e10). A buffer beside the driver does
+# not help there, and the fences near the sequencer copies have no free site
+# close by. Each net over the slew limit in the extraction gets a buffer at
+# the centre of its loads, or of each half of them where they are spread
+# wide, and a weak buffer driving it is made strong. A gate gets its buffer
+# near itself instead.
+set long_net_buffer    BUFx12f_ASAP7_75t_SL
+set long_net_span      30.0          ;# um, spread of loads that is split
+set long_net_reach     10.0          ;# um from the driver to a load group
+set strong_drivers     {BUFx12f BUFx16f BUFx24}
+set dbu [$block getDbUnitsPerMicron]
+
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set violators {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne "" && [lsearch -exact $violators [get_full_name $net]] < 0} {
+      lappend violators [get_full_name $net]
+    }
+  }
+}
+
+proc centre_of {loads} {
+  global dbu
+  set x [expr {[::tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads])}]
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+set long_nets 0
+set group_buffers 0
+foreach net_name $violators {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_master [get_property $driver_cell ref_name]
+  lassign [[sta::sta_to_db_inst $driver_cell] getLocation] driver_x driver_y
+
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set groups [list $loads]
+  if {[llength $loads] > 1 && max($width, $height) > $long_net_span} {
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+
+  # A gate drives a short wire to a buffer a quarter of the way out
+  set gate [expr {![string match BUF* $driver_master] && ![string match INV* $driver_master]}]
+  foreach group $groups {
+    lassign [centre_of $group] x y
+    set from_x [expr {$driver_x / double($dbu)}]
+    set from_y [expr {$driver_y / double($dbu)}]
+    set reach [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$gate} {
+      set x [expr {$from_x + 0.25 * ($x - $from_x)}]
+      set y [expr {$from_y + 0.25 * ($y - $from_y)}]
+    }
+    if {$gate || $reach > $long_net_reach || [llength $groups] > 1} {
+      insert_buffer -buffer_cell $long_net_buffer -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $x $y] -buffer_name eco_long_$group_buffers -net_name eco_long_net_$group_buffers
+      incr group_buffers
+    }
+  }
+
+  set strong 0
+  foreach prefix $strong_drivers {
+    if {[string match ${prefix}_* $driver_master]} {
+      set strong 1
+    }
+  }
+  if {!$strong && [string match BUF* $driver_master]} {
+    replace_cell $driver_cell [lindex [get_lib_cells */$long_net_buffer] 0]
+  }
+  incr long_nets
+}
+puts "eco: $long_nets nets over the slew limit, $group_buffers buffers at their loads"
+
 # The new nets are timed without wire, so a buffer could be left driving a
-# long net that the router then makes slow (500 ps on 26 loads in the
-# partition). Where a level sets it, a length bound splits such nets by
-# geometry alone.
+# long net that the router then makes slow. Where a level sets it, a length
+# bound splits such nets by geometry alone.
 if {[info exists ::env(ECO_MAX_WIRE)]} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $::env(ECO_MAX_WIRE)
 } else {
