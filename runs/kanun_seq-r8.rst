@@ -69,3 +69,65 @@ endpoints, inserted 67 and 116 buffers, rerouted 363 nets in 45 minutes
 and left no marker. The final stage's threshold swaps (48 for setup, two
 slew drivers) gave the last row. Slack here is the flow's own, with the
 Liberty models of the partition.
+
+3 Sign-off of run top-e8
+========================
+
+The whole ``signoff run`` gave SIGNOFF FAIL with 23 checks passing,
+among them electrical (the tie repair removed the 722 ps reset net),
+structure and crossings with the entries written for run top-r5,
+routing and macros on the partition views of run tile-e10, equivalence,
+the bench, gate-level simulation, the RTL check and the mutants. Port
+skew passed, and functional slack passed at every corner (setup
++25.0 ps at SS, hold +1.8 ps at FF). The failures were these.
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.39692 ns (at least 0), u_ring_node/wdata[0]$_SDFFE_PN0P_/QN to u_core_regs.tile_clear[0]$_SDFF_PN0_/D; 202 of 12563 endpoints miss
+   fail output_hold/shift/SS: -0.25123 ns (at least 0), u_ring_node/first_data[15]$_SDFF_PN0_/QN to scan_out[17]; 1 of 800 endpoints miss
+   fail slew/func/TT: 71.432 ps (at most 60), u_dma_steer.write_tile[1]$_DFFE_PP_/CLK; 5 of 3671 pins over
+   fail drop/VSS: 3.0503 % (at most 2.4), 21.4 mV at u_checkpoint_store.u_regfile.u_macro (26.06, 240.672)
+   fail shorts: 4 shorts: net264 to net345, net268 to net531 to net553, net272 to net717, net276 to net903
+   fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (116.75, 311.53) in kanun_seq, (116.75, 311.56) in kanun_seq
+
+The shift SDC timed the ring clock against the core clock as one tester
+clock, so the ring node's functional outputs into the core registers
+were checked for hold, although no chain runs that way and the scan
+muxes do not select those inputs in shift. It also counted
+``scan_out[17]``, which ends on the ring flops, from the core clock. With
+the hold from the ring clock to the core clock cut and that output
+counted from the ring clock, the slack group was run again on the same
+database:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.080479 ns (at least 0), scan_en to u_desc_load.input_addr[0]$_DFFE_PP_/SE; 108 of 12563 endpoints miss
+
+What is left runs from ``scan_en`` to the scan enables of the west port
+registers. The ECO round repairs hold with ``scan_en`` free but without
+the shift mode's input delay, so these paths were never repaired. The
+clock-pin slew is on leaves that the tree step left over its bound after
+its fourth pass. The VSS drop sits on the checkpoint store's macro in
+the spine, and VDD read 1.47%. The shorts and the M5 markers were not
+traced in this build.
+
+4 Flat timing and IR sum
+========================
+
+Flat timing (``make flat-timing``) passed ``func`` at SS (setup
++25.0 ps, hold +0.8 ps) and at FF. At TT one endpoint missed hold by
+0.6 ps (``u_ctl_retime3/fault_kind[0]``), which the top's own run, with
+the partition's model, read at +14.4 ps as its worst TT hold. In
+``shift`` every corner failed on exactly the top's own scan enable paths
+(-80.5 ps at SS on 108 endpoints); the misses of -451 ps at the
+partition boundary of run top-r5 are gone. The IR sum gave 1.887% on VDD
+(partition 0.414%, top 1.473%), which passes, and 3.404% on VSS
+(0.354% and 3.050%) against 3%.
+
+5 Not run
+=========
+
+The top's own checks and the scan shift simulation on the final
+databases, and ``make handoff``, were not run in this build. The whole
+``signoff run`` was not repeated after the shift SDC change; only its
+slack group was.
