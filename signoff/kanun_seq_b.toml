@@ -130,7 +130,7 @@ reason = "each reset is asserted asynchronously and released through its own syn
 scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["shift"]
-reason = "both resets are held high while the tester shifts; their synchronizer flops have an asynchronous clear and stay out of the chains"
+reason = "both resets are held high while the tester shifts, and their synchronizer flops have an asynchronous clear and stay out of the chains"
 
 # Ring access, four-phase request and acknowledge
 [[crossing]]
@@ -151,13 +151,20 @@ reason = "synchronized core reset, seen by the ring node through the two-stage s
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.write", "u_ring_node.addr", "u_ring_node.wdata"]
-reason = "access type, address and write data, held by the ring node from before the request rises until the acknowledge is seen; the core registers use them only while the synchronized request is high and the acknowledge is low"
+reason = "access type, address and write data, which the ring node sets no later than the request and holds until it sees the synchronized acknowledge. The core registers use them only while the synchronized request is high and the acknowledge is low"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core_regs.ring_rdata"]
 to     = ["u_ring_node.response_data"]
-reason = "read data, loaded before the acknowledge rises and held while it is high; the ring node takes it only once the synchronized acknowledge is high"
+reason = "read data, loaded at the edge that raises the acknowledge and held while it is high. The ring node takes it only once the synchronized acknowledge is high"
+
+# Scan
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.*"]
+to     = ["scan_out[17]"]
+reason = "chain 17 ends on a ring flop, chosen by placement, which drives scan_out[17]. The SDC times that port against core_clk, but it carries no data in func, and in shift both clocks come from one tester clock"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
