@@ -376,40 +376,35 @@ corner with the workload's activity.
 =========================
 
 Neither level of either revision has passed sign-off yet. The open
-items are listed below with the last figure measured and the run it
-came from. An entry shown as (figure of run ...) has not been measured
-on the current flow, and the figure of that run will be entered here.
+items are listed below with the figure of an earlier run and the figure
+of the current databases (partition tile-e10, top top-e8, stepping B
+tile-b3).
 
-========================================  =========================================  ======================
-Item                                      Last measured                              Current
-========================================  =========================================  ======================
-Partition sign-off, base                  OPEN in run tile-e6: 2 pins over the slew  (figure of run ...)
-                                          limit, 393 ps against 320 ps at SS
-Top sign-off, base                        FAIL in run top-r5, items below            (figure of run ...)
-Top setup and hold                        setup -57.0 ps at SS on 8 DMA steering     (figure of run ...)
-                                          endpoints, hold -7.8 ps at TT (top-r5)
-Top clocks                                port skew 67.7 ps against 62.5 ps,         (figure of run ...)
-                                          clock-pin slew 117 ps against 60 ps at
-                                          TT (top-r5)
-Top slew                                  554 ps against 320 ps on 80 pins at SS     (figure of run ...)
-                                          (top-r5)
-Top LVS and routing                       6 shorts and 12 router markers at the      (figure of run ...)
-                                          partitions' east edges (top-r5)
-Top static drop                           3.58% VDD, 3.69% VSS against 2.4%          (figure of run ...)
-                                          (top-r5). 0.86% VDD and 1.25% VSS in a
-                                          placed build with the current grid
-                                          (top-i3)
-Sum of both drops                         4.00% VDD, 4.04% VSS against 3%            (figure of run ...)
-                                          (tile-e6, top-r5)
-Flat timing of both levels                ``func`` setup -53.3 ps at SS, hold        (figure of run ...)
-                                          -33.6 ps at FF, ``shift`` hold -451 ps at
-                                          SS (tile-e6, top-r5)
-Stepping B partition                      ECO made in run tile-b1, not signed off    (figure of run ...)
-Stepping B top                            not built                                  (figure of run ...)
-Own checks of the final databases         not run                                    (figure of run ...)
-Scan chains of the final netlists         not simulated                              (figure of run ...)
-Hand-off views of stepping B              not written                                (figure of run ...)
-========================================  =========================================  ======================
+========================================  =========================================  ==========================================
+Item                                      Earlier                                    Current
+========================================  =========================================  ==========================================
+Partition sign-off, base                  OPEN in run tile-e6: 2 pins over the slew  OPEN: 34 pins over the slew limit,
+                                          limit, 393 ps against 320 ps at SS         503 ps at SS
+Top sign-off, base                        FAIL in run top-r5                         FAIL, items below
+Top setup and hold                        setup -57.0 ps at SS, hold -7.8 ps at TT   func passes (setup +25.0 ps SS, hold
+                                                                                     +1.8 ps FF); shift hold -80.5 ps at SS
+                                                                                     on 108 scan enable paths
+Top clocks                                port skew 67.7 ps, clock-pin slew 117 ps   port skew 48.1 ps passes; clock-pin slew
+                                          at TT                                      71.4 ps at TT on 5 pins
+Top slew                                  554 ps on 80 pins at SS                    passes
+Top LVS and routing                       6 shorts, 12 router markers                4 shorts, 2 M5 spacing markers, no
+                                                                                     router marker
+Top static drop                           3.58% VDD, 3.69% VSS against 2.4%          1.47% VDD, 3.05% VSS
+Sum of both drops                         4.00% VDD, 4.04% VSS against 3%            1.89% VDD, 3.40% VSS
+Flat timing of both levels                ``func`` setup -53.3 ps, hold -33.6 ps,    ``func`` passes at SS and FF, TT hold
+                                          ``shift`` hold -451 ps                     -0.6 ps; ``shift`` hold -80.5 ps at SS
+Stepping B partition                      FAIL in run tile-b2                        open on the base partition's slew pins;
+                                                                                     slack and equivalence pass
+Stepping B top                            not built                                  built from the base top; its sign-off
+                                                                                     shares the base top's misses
+Own checks of the final databases         not run                                    partition passes
+Hand-off views                            not written                                not written in this build
+========================================  =========================================  ==========================================
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is
 estimated from the typical model (section 3), and the SRAMs are empty

@@ -157,7 +157,7 @@ kanun_seq_b: tile_seq_b-views
 	@$(STAGE) -o $(KANUN_SEQ_B_BUILD)/6_final.gds -l $(KANUN_SEQ_B_BUILD)/logs/6_gds.log \
 	  -i "$(KANUN_SEQ_B_BUILD)/6_final.def $(KANUN_SEQ_B_TOP)/platform.txt $(TILE_SEQ_B_VIEWS)/tile_seq.lef \
 	      $(TILE_SEQ_B_BUILD)/6_final.gds $(KANUN_SEQ_DIR)/config.mk $(FLOW_DIR)/common.mk" -- \
-	  sh -c "mkdir -p $(KANUN_SEQ_B_RESULTS) && cp $(KANUN_SEQ_B_BUILD)/6_final.def $(KANUN_SEQ_B_RESULTS)/ && \
+	  sh -c "mkdir -p $(KANUN_SEQ_B_RESULTS) $(KANUN_SEQ_B_ORFS)/logs/$(PLATFORM)/kanun_seq/base && cp $(KANUN_SEQ_B_BUILD)/6_final.def $(KANUN_SEQ_B_RESULTS)/ && \
 	    $(call orfs_make,kanun_seq,1,do-gds,WORK_HOME=$(KANUN_SEQ_B_ORFS) GDS_ALLOW_EMPTY='fake.*' \
 	      ADDITIONAL_LEFS='$(KANUN_SEQ_B_LEFS)' ADDITIONAL_GDS='$(TILE_SEQ_B_BUILD)/6_final.gds') && \
 	    cp $(KANUN_SEQ_B_RESULTS)/6_final.gds $(KANUN_SEQ_B_BUILD)/6_final.gds"

@@ -2,31 +2,47 @@ name,figure,value
 kanun_seq,bench_cmd_rate_pct,99.21
 kanun_seq,bench_dma_rate_pct,100
 kanun_seq,bench_read_rate_pct,99.21
-kanun_seq,cell_area_um2,3278.82
+kanun_seq,cell_area_um2,3386.79
 kanun_seq,core_area_um2,69276
 kanun_seq,die_area_um2,69984
 kanun_seq,excepted_endpoints,258
 kanun_seq,exceptions,15
-kanun_seq,hold_slack_ns,-0.45139
+kanun_seq,hold_slack_ns,-0.39692
 kanun_seq,max_delays_ns,13.475
 kanun_seq,period_ns,1.25
-kanun_seq,power_mw,146.301
-kanun_seq,setup_slack_ns,-0.057027
+kanun_seq,power_mw,146.634
+kanun_seq,setup_slack_ns,0.025019
 kanun_seq,synth_cells,16373
 kanun_seq,timed_endpoints,22972
-kanun_seq,wire_length_um,384996
+kanun_seq,wire_length_um,387734
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21
-tile_seq,cell_area_um2,2630.73
+tile_seq,cell_area_um2,2638.57
 tile_seq,core_area_um2,11483.8
 tile_seq,die_area_um2,12011.1
 tile_seq,excepted_endpoints,0
 tile_seq,exceptions,1
-tile_seq,hold_slack_ns,0.01252
+tile_seq,hold_slack_ns,0.010293
 tile_seq,period_ns,1.25
-tile_seq,power_mw,32.1586
-tile_seq,setup_slack_ns,0.020104
+tile_seq,power_mw,32.1728
+tile_seq,setup_slack_ns,0.039786
 tile_seq,synth_cells,13871
 tile_seq,timed_endpoints,16043
-tile_seq,wire_length_um,215186
+tile_seq,wire_length_um,216806
+tile_seq_b,bench_cmd_rate_pct,99.21
+tile_seq_b,bench_dma_rate_pct,100
+tile_seq_b,bench_read_rate_pct,99.21
+tile_seq_b,cell_area_um2,2642.09
+tile_seq_b,core_area_um2,11483.8
+tile_seq_b,die_area_um2,12011.1
+tile_seq_b,eco_cells,23
+tile_seq_b,excepted_endpoints,0
+tile_seq_b,exceptions,1
+tile_seq_b,hold_slack_ns,0.009033
+tile_seq_b,period_ns,1.25
+tile_seq_b,power_mw,32.183
+tile_seq_b,setup_slack_ns,0.039296
+tile_seq_b,synth_cells,13877
+tile_seq_b,timed_endpoints,16073
+tile_seq_b,wire_length_um,216829

@@ -112,8 +112,9 @@ Router markers after the round     0         0         0
 =================================  ========  ========  ========
 
 The final stage's swaps (46) gave setup +36.4 ps at SS and hold +10.3 ps
-at FF. The whole ``signoff run`` on it passed slack, routing, DRC, LVS
-and equivalence, and electrical was left with two pins:
+at FF. The whole ``signoff run`` on it gave SIGNOFF OPEN with 28 checks
+passing, slack, routing, DRC, LVS and equivalence among them, and
+electrical was left with two pins:
 
 .. code-block:: text
 

@@ -80,8 +80,77 @@ module DLLx1_ASAP7_75t_R (Q, D, CLK);
     end
 endmodule
 
-// ---------------------------------------------------------------- clock gate
+// ---------------------------------------------------------------- clock gates
+// The top's tree step upsizes clock gates up to ICGx5
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output     GCLK;
+    input      ENA;
+    input      SE;
+    input      CLK;
+
+    reg        enable;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output     GCLK;
+    input      ENA;
+    input      SE;
+    input      CLK;
+
+    reg        enable;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output     GCLK;
+    input      ENA;
+    input      SE;
+    input      CLK;
+
+    reg        enable;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output     GCLK;
+    input      ENA;
+    input      SE;
+    input      CLK;
+
+    reg        enable;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
     output     GCLK;
     input      ENA;
     input      SE;

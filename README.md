@@ -19,66 +19,76 @@ along the north edge with the tag macros at both ends and the command buffer
 below tag B, the bank channels, copy A's fence in the east strip, copy B's
 fence at the south-east with the comparator between them, the read check in
 its fence under the data macros, the west pins and the tile pin field at the
-south-east corner. The routed top of run top-r5 is in
-`runs/kanun_seq_route.png`.*
+south-east corner. Run tile-e10 has the same floorplan and placement. The
+routed top of run top-r5 is in `runs/kanun_seq_route.png`.*
 
 ## Status
 
-The RTL is frozen at commit 2a05b80; later RTL changes need a reason from a
-report, a review or a failing test. Stepping B is a patch set in `eco/` that
-make applies to copies under `build/stepb/`. The design is not signed off.
+The design is not signed off. No level gives SIGNOFF PASS yet, and every
+miss stands in `signoff/pending` with its figure. The RTL is frozen at
+commit 2a05b80. Stepping B is a patch set in `eco/` that make applies to
+copies under `build/stepb/`.
 
-This session's build started from an empty `build/` and reached these points
-(figures from the runs named, records in `runs/`):
+The databases of record of this build were made by the flow at commit
+2c5972a and signed off with the constraints of that commit (records in
+`runs/`, sign-off rows in `runs/signoff.csv`):
 
-- `tile_seq`, run tile-e8: SIGNOFF OPEN, 28 checks pass, among them slack in
-  both modes and all corners (setup +39.5 ps SS, hold +10.3 ps FF), clocks,
-  routing with no marker, DRC, LVS, equivalence, gate-level simulation and
-  IR (0.414%). Open: 37 pins over the slew limit (499 ps), the loads of one
-  repair buffer that the ECO left on a long net. A 40 um length bound in
-  the ECO did not converge (run tile-e9) and was taken out.
-- `kanun_seq`, run top-r6: routed on the new supply grid and the extended
-  partition abstract with no router marker (top-r5 had 12). Extracted
-  before its ECO rounds: setup -21.8 ps SS, hold -31.9 ps FF. Its first ECO
-  round stopped on a pin without access point (DRT-1231); the script now
-  routes again after taking that net off, and that run was not finished,
-  so the top has no final database, GDS or sign-off run from this build.
-  The new grid gave 0.86% VDD and 1.25% VSS in an analysis build (top-i3),
-  against 3.58% in top-r5.
-- Stepping B, run tile-b2: made by `make tile_seq_b` on the database of
-  run tile-e8, 16 cells added (12 gates, 4 flops), none moved, abstract
-  equal to the base's, 4 of 4 chains shift. SIGNOFF FAIL with 26 checks
-  passing, frozen, rtl, bench, routing, DRC and LVS among them. Open:
-  setup -14.1 ps and hold -2.7 ps (the ECO repairs no timing yet), the
-  base's slew pins, equivalence against the resynthesized netlist
-  undecided on one CRC register, and the record. The stepping B top is not
-  built. The bench has five stepping B tests, and all 18 runs pass.
+- `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
+  in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
+  clocks (port skew 59.6 ps), routing, DRC, LVS, equivalence, gate-level
+  simulation and IR (0.414%). Open: electrical, 34 pins over the slew
+  limit (503 ps) on nine nets whose buffers the ECO rounds sized without
+  wire. The own checks on the final database pass.
+- `kanun_seq`, run top-e8, routed on tile-e10's views with one ECO round:
+  SIGNOFF FAIL, 23 checks pass, among them electrical, structure,
+  crossings, routing, macros, equivalence, gate-level simulation and port
+  skew; functional slack passes at every corner (setup +25.0 ps SS, hold
+  +1.8 ps FF). Open: shift hold -80.5 ps on 108 scan enable paths (after
+  the shift SDC fix of commit 2c5972a, slack group run again), clock-pin
+  slew 71.4 ps on 5 pins, VSS drop 3.05% at the checkpoint store's macro,
+  4 shorts and 2 M5 spacing markers not yet traced, and the partition's
+  open run.
+- Flat timing: `func` passes at SS and FF, TT misses hold by 0.6 ps on one
+  endpoint, and `shift` fails on the top's scan enable paths only. The IR
+  sum passes on VDD (1.887%) and fails on VSS (3.404% against 3%).
+- Stepping B, run tile-b3 on tile-e10: 23 logic cells added, none moved,
+  10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
+  equivalence against the resynthesized netlist and against the patched
+  RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
+  partition's slew pins. The stepping B top (the base top with the
+  stepping B partition's views) was built and its sign-off run; it shares
+  the base top's misses.
 
-Flat timing, the IR sum, the hand-off views and `make signoff` from a
-clean checkout have not been run on this build. CI (`.ci/run`) passed on a
-fresh clone of commit 85cc392 with an empty home. Every miss stands in
-`signoff/pending` with its figure.
+The current commit also changes the ECO round: each net over the slew
+limit gets a buffer at its loads. In an analysis build of the partition
+(run tile-e11) that left 2 slew pins (407 ps) instead of 34, with setup
++36.4 ps; the partition of record and the top were not rebuilt with it.
+`make signoff` from a clean checkout and `make handoff` were not run in
+this build. CI (`.ci/run`) passed on a fresh clone of commit 85cc392 with
+an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.5 ps; top -57.0 ps (8 endpoints); flat -53.3 ps | tile-e8, top-r5 |
-| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top -7.8 ps at TT; flat -33.6 ps, shift -451 ps | tile-e8, top-r5 |
-| Port registers within 5% of the period of the mean | partition 59.3 ps; top 67.7 ps (limit 62.5) | tile-e8, top-r5 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 3.58% VDD, 3.69% VSS; sum 4.00% and 4.04% | tile-e6, top-r5 |
-| DRC and LVS | partition clean; top DRC clean, LVS 6 shorts | tile-e6, top-r5 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +25.0 ps; flat +25.0 ps | tile-e10, top-e8 |
+| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +1.8 ps, shift -80.5 ps at SS; flat +1.8 ps, TT -0.6 ps | tile-e10, top-e8 |
+| Port registers within 5% of the period of the mean | partition 59.6 ps; top 48.1 ps (func, SS) | tile-e10, top-e8 |
+| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 71.4 ps on 5 pins | tile-e10, top-e8 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.473% VDD, 3.050% VSS; sum 1.887% and 3.404% | tile-e10, top-e8 |
+| DRC and LVS | partition clean; top 2 M5 markers, 4 shorts | tile-e10, top-e8 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
-| Partition utilization 52% | 53.4% placed, 56.6% routed | tile-p4, tile-e6 |
-| Partition 1.6:1 | core 84.73 x 135.54 um (1.60) | tile-e6 |
+| Partition utilization 52% | 53.4% placed, 56.6% routed | tile-p4, tile-e10 |
+| Partition 1.6:1 | core 84.73 x 135.54 um (1.60) | tile-e10 |
 | Channels between partitions at most 12 um | 11.136 um | top-p5 |
 | Copies at least 5 um apart | sequencers 6.0 um, dispatchers 6.2 um | tile-p4, top-p5 |
-| Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,579 routed | tile-e8 |
-| Top about 14,000 cells (limit 28,000) | 16,358 synthesized, 21,333 routed | top-r5 |
+| Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,585 routed | tile-e10 |
+| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,109 routed | top-e8 |
+| Stepping B: at most 300 cells added or moved | 23 added, 0 moved | tile-b3 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
-| Mutants 85% and 70% caught | passed at both levels; two survivors cannot be told apart at the ports | fn-m4, fn-m5 |
+| Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
 | Scan: four chains per partition, two at the top | 22 of 22 chains shift (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-p3, top-p3 |
 
@@ -88,8 +98,10 @@ Its cell area is 2,172.9 um2 at synthesis and its macro area 3,792.1 um2,
 which at 52% give a core of 84.7 x 135.5 um at 1.6:1 and a die of
 86.9 x 138.2 um. The lowest workload rate, 99.21%, is that of the tile
 with an empty fill, which waits about 28 cycles for the next layer to be
-armed. The scan shift simulation has not been repeated on the final
-databases of this build.
+armed. Stepping B adds six flops per partition where the requirements
+plan two: the base synthesis removes the read check's unused bank bits,
+and the refusal keeps its own bank pipeline so that the read check maps
+exactly as in the base revision.
 
 ## Layout of the repository
 
