@@ -20,7 +20,10 @@ below tag B, the bank channels, copy A's fence in the east strip, copy B's
 fence at the south-east with the comparator between them, the read check in
 its fence under the data macros, the west pins and the tile pin field at the
 south-east corner. Run tile-e10 has the same floorplan and placement. The
-routed top of run top-r5 is in `runs/kanun_seq_route.png`.*
+top of run top-e8, drawn the same way by `make kanun_seq-floorplan-picture`,
+is `runs/kanun_seq_floorplan.png`: the four partitions stacked along the
+east edge and the west spine with its SRAMs and the dispatcher copies'
+fences.*
 
 ## Status
 
