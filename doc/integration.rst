@@ -402,7 +402,8 @@ Stepping B partition                      FAIL in run tile-b2                   
                                                                                      slack and equivalence pass
 Stepping B top                            not built                                  built from the base top; its sign-off
                                                                                      shares the base top's misses
-Own checks of the final databases         not run                                    partition passes
+Own checks of the final databases         not run                                    pass at both levels; 22 of 22 chains
+                                                                                     shift on the final netlists
 Hand-off views                            not written                                not written in this build
 ========================================  =========================================  ==========================================
 

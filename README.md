@@ -50,7 +50,8 @@ The databases of record of this build were made by the flow at commit
   the shift SDC fix of commit 2c5972a, slack group run again), clock-pin
   slew 71.4 ps on 5 pins, VSS drop 3.05% at the checkpoint store's macro,
   4 shorts and 2 M5 spacing markers not yet traced, and the partition's
-  open run.
+  open run. The own checks and the scan shift simulation of all 22 chains
+  pass on the final databases of both levels.
 - Flat timing: `func` passes at SS and FF, TT misses hold by 0.6 ps on one
   endpoint, and `shift` fails on the top's scan enable paths only. The IR
   sum passes on VDD (1.887%) and fails on VSS (3.404% against 3%).
@@ -93,7 +94,7 @@ results, with the run that gave each figure.
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
-| Scan: four chains per partition, two at the top | 22 of 22 chains shift (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-p3, top-p3 |
+| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-e8 |
 
 The partition is smaller than planned: at the planned window depth of 8 it
 synthesized to 11,483 cells, and the largest legal depth, 12, was chosen.
