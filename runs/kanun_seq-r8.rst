@@ -128,8 +128,8 @@ partition boundary of run top-r5 are gone. The IR sum gave 1.887% on VDD
 =========
 
 The top's own checks on the final database passed (27 and 3 items), and
-the scan shift simulation passed on all 18 chains of the final netlist
-(tile-e10's four and top-e8's eighteen). The first scan run failed to
+the scan shift simulation passed on the four chains of the partition's
+final netlist and the eighteen of the top's. The first scan run failed to
 compile, since the tree step had upsized clock gates to ICGx2, which the
 simulation's own cell models lacked; they now cover ICGx1 to ICGx5.
 ``make handoff`` was not run in this build. The whole
