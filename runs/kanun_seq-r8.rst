@@ -135,3 +135,25 @@ simulation's own cell models lacked; they now cover ICGx1 to ICGx5.
 ``make handoff`` was not run in this build. The whole
 ``signoff run`` was not repeated after the shift SDC change; only its
 slack group was.
+
+6 Stepping B top on run top-e8
+==============================
+
+``make kanun_seq_b`` took the base top's final database as it is, timed
+it again with the stepping B partition's models (setup +10.7 ps at SS,
+hold +1.8 ps at FF, as the base) and merged its GDS with the stepping B
+partition's. The whole ``signoff run`` gave SIGNOFF FAIL with 21 checks
+passing. Slack, clocks, IR, DRC and LVS failed with exactly the base
+top's figures, and levels on the stepping B partition's run. Crossings
+failed on the ring flop that ends chain 17, whose entry the stepping B
+configuration lacked; with the base's entries copied, crossings passed
+12 of 12 on the same database. Frozen and goals failed because the
+stepping B top is the base top's database unchanged:
+
+.. code-block:: text
+
+   frozen run frozen.start is the final layout itself
+
+A comparison of the two databases (``cmp``) finds them identical, so no
+top cell was added or moved; both items stand in ``signoff/pending`` as
+rows of the command's.

@@ -59,9 +59,11 @@ The databases of record of this build were made by the flow at commit
   10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
   equivalence against the resynthesized netlist and against the patched
   RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
-  partition's slew pins. The stepping B top (the base top with the
-  stepping B partition's views) was built and its sign-off run; it shares
-  the base top's misses.
+  partition's slew pins. The stepping B top (the base top's database with
+  the stepping B partition's views) was built and signed off with the base
+  top's misses; its frozen check cannot compare a database with an
+  identical start, which stands as a 'tool:' row with a byte comparison in
+  its place.
 
 The current commit also changes the ECO round: each net over the slew
 limit gets a buffer at its loads. In an analysis build of the partition
