@@ -70,8 +70,8 @@ limit gets a buffer at its loads. In an analysis build of the partition
 (run tile-e11) that left 2 slew pins (407 ps) instead of 34, with setup
 +36.4 ps; the partition of record and the top were not rebuilt with it.
 `make signoff` from a clean checkout and `make handoff` were not run in
-this build. CI (`.ci/run`) passed on a fresh clone of commit 85cc392 with
-an empty home.
+this build. CI (`.ci/run`) passed on a fresh clone of commit 2e78e89 with
+an empty home, in 12 minutes.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
