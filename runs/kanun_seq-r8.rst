@@ -108,8 +108,14 @@ registers. The ECO round repairs hold with ``scan_en`` free but without
 the shift mode's input delay, so these paths were never repaired. The
 clock-pin slew is on leaves that the tree step left over its bound after
 its fourth pass. The VSS drop sits on the checkpoint store's macro in
-the spine, and VDD read 1.47%. The shorts and the M5 markers were not
-traced in this build.
+the spine, and VDD read 1.47%. Each short joins the top nets of two
+neighbouring tile pins of one partition copy (``tile_credit_return[0]``
+and ``tile_cmd_data[1]``, in all four copies), and the M5 markers lie in
+``u_tile1``'s M5 pin field. The abstract cuts its M5 obstruction open
+over that field so that the top can reach the pins, and so shows none of
+the partition's own M5 wires there; the likely fix is an obstruction
+over those wires with only the pins left open. This reading comes from
+the net names and marker places, not from the layout.
 
 4 Flat timing and IR sum
 ========================
