@@ -222,44 +222,7 @@ proc iterm_of {pin} {
   return [sta::sta_to_db_pin $pin]
 }
 
-proc centroid {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
-}
-
-# A copy of a clock buffer or clock gate with the same inputs, driving sinks
-proc clone_driver {driver sinks name} {
-  global block
-  set master [$driver getMaster]
-  set clone [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set mterm_name [[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal]} {
-      [$clone findITerm $mterm_name] connect $net
-    } elseif {[$iterm getNet] ne "NULL"} {
-      [$clone findITerm $mterm_name] connect [$iterm getNet]
-    }
-  }
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
-  lassign [centroid $sinks] x y
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
-  return $clone
-}
+source $flow_dir/scripts/clock_split.tcl
 
 set split_index 0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -317,35 +280,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     # Strongest already: the sinks are cut in two across their longer side,
     # and each half gets a driver at its centre, the old one and a copy.
-    set sinks {}
-    foreach iterm [[[$driver findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted {}
-    foreach iterm $sinks {
-      lappend sorted [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-    }
-    set sorted [lsort -integer -index 0 $sorted]
-    set half {}
-    set rest {}
-    foreach entry $sorted {
-      if {[llength $half] < [llength $sorted] / 2} {
-        lappend half [lindex $entry 1]
-      } else {
-        lappend rest [lindex $entry 1]
-      }
-    }
+    lassign [split_sinks $driver] half rest
     if {[llength $rest]} {
       lassign [centroid $rest] x y
       $driver setLocation $x $y

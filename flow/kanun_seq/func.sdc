@@ -42,6 +42,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# Flat timing of both netlists read hold into u_ctl_retime3 from the
+# partition's status registers 15 ps or more below what the partition's
+# model gave the top (-0.6 ps at TT, run top-e8), so the model's early
+# delays carry 5% more. Flat timing has no model and matches nothing here.
+set partition_cells [get_lib_cells -quiet */tile_seq]
+if {[llength $partition_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_cells
+}
+
 # ---------------------------------------------------------------- budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -105,8 +114,11 @@ set_output_delay -min 0    {*}$ring $ring_out
 
 # ---------------------------------------------------------------- scan
 # Scan ports carry no data in this mode. Their budgets only keep every
-# endpoint constrained.
-set scan_inputs [get_ports {scan_in[*]}]
+# endpoint constrained. scan_en is held by case analysis above, but the
+# flow's hold rounds free it, and without an input delay its paths to the
+# scan enables went untimed there and missed hold in shift by 80.5 ps at SS
+# (run top-e8). Its minimum delay is the shift mode's.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay -max 500 {*}$core $scan_inputs
 set_input_delay -min 0   {*}$core $scan_inputs
 

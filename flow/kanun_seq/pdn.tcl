@@ -40,10 +40,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # ---------------------------------------------------------------- spine SRAMs
-# Their supply pins are M4 bars across the full width, crossed by M5 straps.
+# Their supply pins are M4 bars across the full width. The spine's straps
+# fall on them by chance of placement: one VSS strap passed 16 nm beside the
+# checkpoint store's bars, which left VSS one strap and 19 cuts against 36
+# for VDD, and a drop of 3.05% (run top-e8). Each SRAM gets straps of its
+# own, placed from its origin.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -spacing $sram_m5_spacing -pitch $sram_m5_pitch \
+  -offset $sram_m5_offset
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # ---------------------------------------------------------------- partitions
 # Offsets count from each partition's origin, so all four get the same

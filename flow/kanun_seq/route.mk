@@ -5,7 +5,7 @@
 KANUN_SEQ_STAGE_INPUTS  = $(KANUN_SEQ_BUILD)/platform.txt $(STAGE_SCRIPTS) $(TILE_SEQ_VIEW_FILES) \
                           $(KANUN_SEQ_DIR)/settings.tcl
 KANUN_SEQ_REPAIR_INPUTS = $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/fence_buffers.tcl \
-                          $(FLOW_DIR)/scripts/report_stage.tcl
+                          $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/clock_split.tcl
 
 .PHONY: kanun_seq-cts kanun_seq-grt kanun_seq-route kanun_seq-eco kanun_seq-final
 
@@ -33,9 +33,14 @@ kanun_seq-route: kanun_seq-grt
 # route of a round took 40 minutes on six threads before it stopped on a pin
 # without access point, and as long again after, for 9 slew pins and a
 # hold miss of 31.9 ps before the round (run top-r6). What the round's own
-# buffers leave is taken by the final stage's threshold swaps.
+# buffers leave is taken by the final stage's threshold swaps. The round
+# also splits clock leaves over 60 ps at SS in the extraction, the bound of
+# sign-off at TT.
+KANUN_SEQ_ECO_ENV := TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ECO_CLOCK_PIN_SLEW=60
+
 kanun_seq-eco: kanun_seq-route
-	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_route,5_eco,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc,TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS))
+	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_route,5_eco,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc \
+	  $(FLOW_DIR)/scripts/clock_split.tcl,$(KANUN_SEQ_ECO_ENV))
 
 # ---------------------------------------------------------------- final and GDS
 # config.mk serves synthesis and names neither the partition's LEF nor its

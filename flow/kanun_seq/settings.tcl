@@ -35,6 +35,10 @@ set m5_width           0.12     ;# spine straps, also across the spine SRAMs
 set m5_spacing         0.072
 set m5_pitch           5.4
 set m5_offset          0.3
+set sram_m5_width      0.12     ;# spine SRAM grid, offsets from each SRAM's origin
+set sram_m5_spacing    0.072
+set sram_m5_pitch      2.7      ;# three pairs across the 8.36 um checkpoint store
+set sram_m5_offset     0.6
 set m6_width           0.288    ;# spine and strips, the partitions have their own
 set m6_spacing         0.096
 set m6_pitch           5.4

@@ -37,6 +37,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# Flat timing of both netlists read hold into u_ctl_retime3 from the
+# partition's status registers 15 ps or more below what the partition's
+# model gave the top (-0.6 ps at TT, run top-e8), so the model's early
+# delays carry 5% more. Flat timing has no model and matches nothing here.
+set partition_cells [get_lib_cells -quiet */tile_seq]
+if {[llength $partition_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_cells
+}
+
 # ---------------------------------------------------------------- budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

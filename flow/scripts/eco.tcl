@@ -79,6 +79,49 @@ remove_fillers
 global_route -allow_congestion -congestion_report_file $build_dir/reports/${eco_target}_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
+# ---------------------------------------------------------------- clock leaves
+# The tree stage judges clock-pin slew on estimated wires. On the routed top
+# one gated leaf of the DMA steering registers reached 77.7 ps at SS in the
+# extraction and 71.4 ps at TT in sign-off, against 60 (run top-e8). Where a
+# level sets a bound, each driver of a register clock pin over it gets a
+# copy for the far half of its sinks. The driver stays where it is.
+if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
+  source $flow_dir/scripts/clock_split.tcl
+  set slow_leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set slow_leaves [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  set leaf_index 0
+  dict for {name driver} $slow_leaves {
+    lassign [split_sinks $driver] low high
+    if {[llength $low] == 0} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centroid $low] low_x low_y
+    lassign [centroid $high] high_x high_y
+    set far $high
+    if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+      set far $low
+    }
+    clone_driver $driver $far eco_leaf_${eco_target}_$leaf_index
+    incr leaf_index
+  }
+  puts "eco: $leaf_index clock leaves split"
+}
+
 # ---------------------------------------------------------------- slew repair
 # Timing is closed by the threshold swaps of the final stage. What routing
 # leaves over the slew limit, on long nets from the channel mouths and on
@@ -91,15 +134,18 @@ foreach inst [$block getInsts] {
 # repair_design times the nets that it changes without wire. In earlier
 # rounds it left BUFx2 on 40 to 50 um of wire and a BUFx16f whose 25 loads
 # lie 50 um away, all near 500 ps once extracted, and it does not mend them
-# in a later round either (run tile-e10). A buffer beside the driver does
-# not help there, and the fences near the sequencer copies have no free site
-# close by. Each net over the slew limit in the extraction gets a buffer at
-# the centre of its loads, or of each half of them where they are spread
-# wide, and a weak buffer driving it is made strong. A gate gets its buffer
-# near itself instead.
+# in a later round either (run tile-e10). Each net over the slew limit in the
+# extraction gets a buffer at the centre of its loads, or of each half of
+# them where they are spread wide, and a weak buffer driving it is made
+# strong. A gate gets a buffer near itself.
+# A BUFx12f still reached 330 to 407 ps at the end of 130 um from a west
+# port buffer to the command buffer's pins (run tile-e11), so a way longer
+# than one segment gets repeaters spaced evenly along it. At 60 um apart,
+# some repeaters' nets still read 450 ps once routed (run tile-e12).
 set long_net_buffer    BUFx12f_ASAP7_75t_SL
 set long_net_span      30.0          ;# um, spread of loads that is split
 set long_net_reach     10.0          ;# um from the driver to a load group
+set long_net_segment   30.0          ;# um between repeaters
 set strong_drivers     {BUFx12f BUFx16f BUFx24}
 set dbu [$block getDbUnitsPerMicron]
 
@@ -132,6 +178,8 @@ foreach net_name $violators {
   set driver_cell [get_cells -of_objects $driver]
   set driver_master [get_property $driver_cell ref_name]
   lassign [[sta::sta_to_db_inst $driver_cell] getLocation] driver_x driver_y
+  set from_x [expr {$driver_x / double($dbu)}]
+  set from_y [expr {$driver_y / double($dbu)}]
 
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -149,20 +197,33 @@ foreach net_name $violators {
     set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   }
 
-  # A gate drives a short wire to a buffer a quarter of the way out
+  # Stops as fractions of the way from the driver to the group's centre
   set gate [expr {![string match BUF* $driver_master] && ![string match INV* $driver_master]}]
   foreach group $groups {
     lassign [centre_of $group] x y
-    set from_x [expr {$driver_x / double($dbu)}]
-    set from_y [expr {$driver_y / double($dbu)}]
     set reach [expr {abs($x - $from_x) + abs($y - $from_y)}]
-    if {$gate} {
-      set x [expr {$from_x + 0.25 * ($x - $from_x)}]
-      set y [expr {$from_y + 0.25 * ($y - $from_y)}]
+    set segments [expr {max(1, int(ceil($reach / $long_net_segment)))}]
+    set stops {}
+    if {[llength $group] > 1 && ($gate || $reach > $long_net_reach || [llength $groups] > 1)} {
+      lappend stops 1.0
     }
-    if {$gate || $reach > $long_net_reach || [llength $groups] > 1} {
-      insert_buffer -buffer_cell $long_net_buffer -load_pins [lmap load $group {lindex $load 0}] \
-        -location [list $x $y] -buffer_name eco_long_$group_buffers -net_name eco_long_net_$group_buffers
+    for {set stop [expr {$segments - 1}]} {$stop > 0} {incr stop -1} {
+      lappend stops [expr {double($stop) / $segments}]
+    }
+    if {$gate} {
+      lappend stops [expr {0.25 / $segments}]
+    }
+
+    # Each stop's buffer drives the one beyond it, from the loads back
+    set pins [lmap load $group {lindex $load 0}]
+    foreach stop $stops {
+      set stop_x [expr {$from_x + $stop * ($x - $from_x)}]
+      set stop_y [expr {$from_y + $stop * ($y - $from_y)}]
+      insert_buffer -buffer_cell $long_net_buffer -load_pins $pins -location [list $stop_x $stop_y] \
+        -buffer_name eco_long_$group_buffers -net_name eco_long_net_$group_buffers
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+        -filter "direction == output"]]
+      set pins [get_pins [get_full_name $buffer]/A]
       incr group_buffers
     }
   }

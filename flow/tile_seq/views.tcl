@@ -39,11 +39,18 @@ if {$corner eq "ss"} {
 
 # ---------------------------------------------------------------- tile pin field
 # The bloated obstruction covers all of M5, the tile pins too, and the top
-# could not drop onto them. The field of tile pins in the east margin holds no
-# other M5, so the M5 obstruction is cut back to leave it open.
+# could not drop onto them. It is kept over the field of tile pins in the
+# east margin too, with a slot open over each pin alone. The partition's own
+# M5 joins each pin with a stub beyond the pin's end, and a top wire run
+# along a pin column between two pins shorted three tile nets (run top-e8).
+# A slot is as wide as the pin and its spacing on either side, so that a
+# via dropped onto the pin keeps its spacing to the obstruction.
 if {$corner eq "ss"} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set layer   [[$block getTech] findLayer $tile_pin_layer]
+  set margin  [$layer getSpacing]
+  set slots   {}
   set field_x0 1e18
   set field_y1 0
   foreach bterm [$block getBTerms] {
@@ -52,25 +59,57 @@ if {$corner eq "ss"} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        lappend slots [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
         set field_x0 [expr {min($field_x0, [$box xMin])}]
         set field_y1 [expr {max($field_y1, [$box yMax])}]
       }
     }
   }
-  set spacing  [expr {2 * [[[$block getTech] findLayer $tile_pin_layer] getPitch]}]
-  set field_x0 [expr {($field_x0 - $spacing) / double($dbu)}]
-  set field_y1 [expr {($field_y1 + $spacing) / double($dbu)}]
+  set spacing  [expr {2 * [$layer getPitch]}]
+  set field_x0 [expr {$field_x0 - $spacing}]
+  set field_y1 [expr {$field_y1 + $spacing}]
+  set width    [[$block getDieArea] dx]
 
   set lef_file [open $views_dir/tile_seq.lef]
   set lef [read $lef_file]
   close $lef_file
   set pattern [format {(\n    LAYER %s ;\n)     RECT  (\S+) (\S+) (\S+) (\S+) ;\n} $tile_pin_layer]
-  if {![regexp $pattern $lef -> layer x0 y0 x1 y1]} {
+  if {![regexp $pattern $lef -> layer_line x0 y0 x1 y1]} {
     error "no $tile_pin_layer obstruction in the abstract"
   }
   set rects [format "     RECT  %s %s %.3f %s ;\n     RECT  %.3f %.3f %s %s ;\n" \
-    $x0 $y0 $field_x0 $y1 $field_x0 $field_y1 $x1 $y1]
+    $x0 $y0 [expr {$field_x0 / double($dbu)}] $y1 \
+    [expr {$field_x0 / double($dbu)}] [expr {$field_y1 / double($dbu)}] $x1 $y1]
+
+  # Field less the slots, strip by strip between the slots' x edges
+  set field_y0 [expr {round($y0 * $dbu)}]
+  set edges [list $field_x0 $width]
+  foreach slot $slots {
+    lappend edges [lindex $slot 0] [lindex $slot 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set field_rects 0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set open {}
+    foreach slot $slots {
+      lassign $slot slot_x0 slot_y0 slot_x1 slot_y1
+      if {$slot_x0 <= $left && $slot_x1 >= $right} {
+        lappend open [list $slot_y0 $slot_y1]
+      }
+    }
+    set bottom $field_y0
+    foreach span [concat [lsort -integer -index 0 $open] [list [list $field_y1 $field_y1]]] {
+      lassign $span span_y0 span_y1
+      if {$span_y0 > $bottom} {
+        append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$left / double($dbu)}] \
+          [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] [expr {$span_y0 / double($dbu)}]]
+        incr field_rects
+      }
+      set bottom [expr {max($bottom, $span_y1)}]
+    }
+  }
   regsub $pattern $lef "\\1$rects" lef
+  puts "views: $field_rects obstructions in the tile pin field, [llength $slots] pin slots"
 
   # The bloated obstruction ends short of the east edge, and the top routed
   # M4 into that gap, against the partition's own wires to its tile pins.
