@@ -66,7 +66,8 @@ View           File                          Contents
 GDS            ``6_final.gds``               Routed layout, SRAM macros as empty cells. The
                                              top's GDS contains the partition's
 LEF            ``tile_seq.lef``,             Abstract of the level, with the routing layers it
-               ``kanun_seq.lef``             uses obstructed
+               ``kanun_seq.lef``             uses obstructed. Over the partition's tile pin
+                                             field M5 is open only in one slot over each pin
 Liberty        ``LEVEL_ss.lib``              SS, 0.63 V, 100 C
 Liberty        ``LEVEL_tt.lib``              TT, 0.70 V, 25 C
 Liberty        ``LEVEL_ff.lib``              FF, 0.77 V, 0 C

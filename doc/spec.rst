@@ -835,8 +835,10 @@ partition's grid ends in M5 straps, which are its supply pins. Over each
 partition the top has a grid of its own, M6 straps at a 2.7 um pitch and
 M7 straps at 5.4 um, with the V5 and V6 cuts stacked beside each
 partition supply pin, and the pin fields kept free. Elsewhere the top's
-M6 and M7 run at 5.4 and 10.8 um. M5 straps cross the M4 supply pins of
-every macro.
+M6 and M7 run at 5.4 and 10.8 um. Each spine SRAM has M5 straps of its
+own at a 2.7 um pitch from its origin, which cross its M4 supply pins and
+join the spine's M6 straps, so that both rails reach every macro with
+the same number of cuts wherever the macro is placed.
 
 The drops of the two levels add at a partition's cells, so the 3% rail
 budget is split between them. Static drop is analysed at the typical

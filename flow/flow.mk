@@ -86,13 +86,20 @@ tile_seq-route: tile_seq-grt
 # left at 499 ps once routed (run tile-e8, 37 pins), so a third round
 # repairs what the second created. A length bound of 40 um (ECO_MAX_WIRE)
 # changed 3,123 nets and the reroute did not converge (run tile-e9), so the
-# partition sets none.
+# partition sets none. The third round's incremental route put two command
+# nets across the tag macro (16 shorts, run tile-e13), so the nets that the
+# last round leaves with markers are routed once more from new guides.
 TILE_SEQ_ECO_ENV :=
 
 tile_seq-eco: tile_seq-route
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco2,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(STAGE) -o $(TILE_SEQ_BUILD)/5_clean.odb -l $(TILE_SEQ_BUILD)/logs/5_clean.log \
+	  -i "$(TILE_SEQ_BUILD)/5_eco.odb $(TILE_SEQ_BUILD)/reports/5_eco_drc.rpt $(TILE_SEQ_INPUTS) \
+	      $(FLOW_DIR)/scripts/reroute.tcl" -- \
+	  sh -c "rm -f $(TILE_SEQ_BUILD)/reports/5_clean_drc.rpt && env REROUTE_SOURCE=5_eco REROUTE_TARGET=5_clean \
+	    $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
 
 # The DEF is streamed by ORFS with the platform's layer map. The fakeregfile
 # has no layout, so it stays an empty black box, as the SRAMs do.
@@ -100,7 +107,7 @@ TILE_SEQ_RESULTS := $(TILE_SEQ_BUILD)/orfs/results/$(PLATFORM)/tile_seq/base
 
 tile_seq-final: tile_seq-eco
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.spef -l $(TILE_SEQ_BUILD)/logs/6_final.log \
-	  -i "$(TILE_SEQ_BUILD)/5_eco.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/final.tcl $(TILE_SEQ_DIR)/func.sdc \
+	  -i "$(TILE_SEQ_BUILD)/5_clean.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/final.tcl $(TILE_SEQ_DIR)/func.sdc \
 	      $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(TILE_SEQ_DIR)/final.tcl)
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/6_final.odb -l $(TILE_SEQ_BUILD)/logs/6_swap.log \

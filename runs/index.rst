@@ -11,51 +11,53 @@ The implementation runs of both levels are listed below, newest last.
 Slack is setup at SS in ``func``; "ideal" means before the clock tree.
 Area is the core for the partition and the die for the top.
 
-==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
-Run         Level      Stage       WNS (ps)       TNS (ps)  Hold FF   Overflow    DRC    Area (um2)
-==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
-tile-p1     tile_seq   placement   +61.7 ideal    0         not run   not run     n/a    10,776
-tile-p2     tile_seq   placement   +54.2 ideal    0         not run   not run     n/a    11,462
-top-p1      kanun_seq  placement   +121.5 ideal   0         not run   1,611 (GR)  n/a    69,885
-top-p2      kanun_seq  placement   +130.7 ideal   0         not run   2,906 (GR)  n/a    69,984
-tile-p3     tile_seq   placement   +8.6 ideal     0         not run   not run     n/a    11,484
-tile-c3     tile_seq   clock tree  -1.2           -1.2      +1.3      not run     n/a    11,484
-tile-g3     tile_seq   global rt   -21.9          -21.9     -19.5     0           n/a    11,484
-tile-r3     tile_seq   routed      -54.9          -92.1     -18.6     0           2      11,484
-top-p3      kanun_seq  placement   +137.8 ideal   0         not run   2,859 (GR)  n/a    69,984
-tile-e4     tile_seq   ECO         stopped        n/a       n/a       n/a         n/a    11,484
-top-a4      kanun_seq  placement   n/a            n/a       not run   82 (GR)     n/a    69,984
-tile-p4     tile_seq   placement   -15.5 ideal    -39.6     not run   not run     n/a    11,484
-tile-c4     tile_seq   clock tree  +37.5          0         +5.2      not run     n/a    11,484
-tile-g4     tile_seq   global rt   +33.2          0         +8.3      0           n/a    11,484
-tile-r4     tile_seq   routed      -5.4           -6.3      +6.1      0           1      11,484
-tile-r5     tile_seq   routed      +43.1          0         +12.5     0           0      11,484
-top-p5      kanun_seq  placement   +154.8 ideal   0         not run   not run     n/a    69,984
-top-c5      kanun_seq  clock tree  +1.4           0         -54.5     not run     n/a    69,984
-top-g5      kanun_seq  global rt   -14.5          -18.5     -38.9     0           n/a    69,984
-tile-e6     tile_seq   ECO         +20.1          0         +12.5     0           0      11,484
-top-r5      kanun_seq  routed      -57.0          -162.8    -7.8 TT   0           12     69,984
-top-i3      kanun_seq  placement   n/a            n/a       not run   not run     n/a    69,984
-tile-r7     tile_seq   routed      -6.7           -8.9      +12.5     0           0      11,484
-tile-e7     tile_seq   ECO         -214.3         -8,069.7  +5.8      0           12     11,484
-tile-e8     tile_seq   ECO         +39.5          0         +10.3     0           0      11,484
-tile-e9     tile_seq   ECO         stopped        n/a       n/a       n/a         6,866  11,484
-top-p6      kanun_seq  placement   +166.4 ideal   0         not run   not run     n/a    69,984
-top-c6      kanun_seq  clock tree  +2.2           0         -38.7     not run     n/a    69,984
-top-g6      kanun_seq  global rt   -7.1           -7.1      -46.0     0           n/a    69,984
-top-r6      kanun_seq  routed      -21.8          -31.0     -31.9     0           0      69,984
-tile-b2     tile_seq   ECO (B)     -14.1          -38.6     -2.7      0           0      11,484
-tile-e10    tile_seq   ECO         +39.8          0         +10.3     0           0      11,484
-tile-x2     tile_seq   ECO (trial) n/a            n/a       n/a       0           0      11,484
-top-c7      kanun_seq  clock tree  -10.5          -10.5     -72.4     not run     n/a    69,984
-top-g7      kanun_seq  global rt   -2.5           -2.5      -96.4     n/a         n/a    69,984
-top-c8      kanun_seq  clock tree  -8.8           -23.9     +7.9      not run     n/a    69,984
-top-g8      kanun_seq  global rt   +0.1           0         +10.0     0           n/a    69,984
-top-r8      kanun_seq  routed      -20.9          -66.8     -11.4     0           0      69,984
-top-e8      kanun_seq  ECO         +25.0          0         +1.8      0           0      69,984
-tile-b3     tile_seq   ECO (B)     +39.3          0         +9.0      0           0      11,484
-tile-e11    tile_seq   ECO         +36.4          0         +10.3     0           0      11,484
-==========  =========  ==========  =============  ========  ========  ==========  =====  ==========
+==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
+Run         Level      Stage        WNS (ps)       TNS (ps)  Hold FF   Overflow    DRC    Area (um2)
+==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
+tile-p1     tile_seq   placement    +61.7 ideal    0         not run   not run     n/a    10,776
+tile-p2     tile_seq   placement    +54.2 ideal    0         not run   not run     n/a    11,462
+top-p1      kanun_seq  placement    +121.5 ideal   0         not run   1,611 (GR)  n/a    69,885
+top-p2      kanun_seq  placement    +130.7 ideal   0         not run   2,906 (GR)  n/a    69,984
+tile-p3     tile_seq   placement    +8.6 ideal     0         not run   not run     n/a    11,484
+tile-c3     tile_seq   clock tree   -1.2           -1.2      +1.3      not run     n/a    11,484
+tile-g3     tile_seq   global rt    -21.9          -21.9     -19.5     0           n/a    11,484
+tile-r3     tile_seq   routed       -54.9          -92.1     -18.6     0           2      11,484
+top-p3      kanun_seq  placement    +137.8 ideal   0         not run   2,859 (GR)  n/a    69,984
+tile-e4     tile_seq   ECO          stopped        n/a       n/a       n/a         n/a    11,484
+top-a4      kanun_seq  placement    n/a            n/a       not run   82 (GR)     n/a    69,984
+tile-p4     tile_seq   placement    -15.5 ideal    -39.6     not run   not run     n/a    11,484
+tile-c4     tile_seq   clock tree   +37.5          0         +5.2      not run     n/a    11,484
+tile-g4     tile_seq   global rt    +33.2          0         +8.3      0           n/a    11,484
+tile-r4     tile_seq   routed       -5.4           -6.3      +6.1      0           1      11,484
+tile-r5     tile_seq   routed       +43.1          0         +12.5     0           0      11,484
+top-p5      kanun_seq  placement    +154.8 ideal   0         not run   not run     n/a    69,984
+top-c5      kanun_seq  clock tree   +1.4           0         -54.5     not run     n/a    69,984
+top-g5      kanun_seq  global rt    -14.5          -18.5     -38.9     0           n/a    69,984
+tile-e6     tile_seq   ECO          +20.1          0         +12.5     0           0      11,484
+top-r5      kanun_seq  routed       -57.0          -162.8    -7.8 TT   0           12     69,984
+top-i3      kanun_seq  placement    n/a            n/a       not run   not run     n/a    69,984
+tile-r7     tile_seq   routed       -6.7           -8.9      +12.5     0           0      11,484
+tile-e7     tile_seq   ECO          -214.3         -8,069.7  +5.8      0           12     11,484
+tile-e8     tile_seq   ECO          +39.5          0         +10.3     0           0      11,484
+tile-e9     tile_seq   ECO          stopped        n/a       n/a       n/a         6,866  11,484
+top-p6      kanun_seq  placement    +166.4 ideal   0         not run   not run     n/a    69,984
+top-c6      kanun_seq  clock tree   +2.2           0         -38.7     not run     n/a    69,984
+top-g6      kanun_seq  global rt    -7.1           -7.1      -46.0     0           n/a    69,984
+top-r6      kanun_seq  routed       -21.8          -31.0     -31.9     0           0      69,984
+tile-b2     tile_seq   ECO (B)      -14.1          -38.6     -2.7      0           0      11,484
+tile-e10    tile_seq   ECO          +39.8          0         +10.3     0           0      11,484
+tile-x2     tile_seq   ECO (trial)  n/a            n/a       n/a       0           0      11,484
+top-c7      kanun_seq  clock tree   -10.5          -10.5     -72.4     not run     n/a    69,984
+top-g7      kanun_seq  global rt    -2.5           -2.5      -96.4     n/a         n/a    69,984
+top-c8      kanun_seq  clock tree   -8.8           -23.9     +7.9      not run     n/a    69,984
+top-g8      kanun_seq  global rt    +0.1           0         +10.0     0           n/a    69,984
+top-r8      kanun_seq  routed       -20.9          -66.8     -11.4     0           0      69,984
+top-e8      kanun_seq  ECO          +25.0          0         +1.8      0           0      69,984
+tile-b3     tile_seq   ECO (B)      +39.3          0         +9.0      0           0      11,484
+tile-e11    tile_seq   ECO          +36.4          0         +10.3     0           0      11,484
+tile-e12    tile_seq   ECO          stopped        n/a       n/a       n/a         0      11,484
+tile-e13    tile_seq   ECO          -46.1          -98.4     +10.4     0           16     11,484
+==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
 
@@ -78,4 +80,5 @@ Record                     Runs
 ``kanun_seq-r8.rst``       top-c7 to top-e8: tree slew repair, one ECO round, sign-off
 ``tile_seq-b3.rst``        tile-b3: stepping B with a kept refusal module, timing repair
 ``own-checks.rst``         the project's own checks on bad inputs
+``tile_seq-e13.rst``       tile-e12, tile-e13: repeater chains in the ECO rounds
 =========================  ===================================================

@@ -5,7 +5,7 @@
 set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/tile_seq/settings.tcl
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_clean.odb
 source $platform(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $flow_dir/tile_seq/func.sdc
@@ -30,7 +30,7 @@ foreach corner [dict keys $timing_corners] {
 set stage final
 source $flow_dir/scripts/report_stage.tcl
 # Markers of the last detailed route, the ECO rounds' where they rerouted
-foreach drc_file [list $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
+foreach drc_file [list $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
   if {[file exists $drc_file]} {
     break
   }

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# reroute.tcl   route again the nets that an ECO round left shorted
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $flow_dir/$::env(LEVEL)/settings.tcl
+set source_db $::env(REROUTE_SOURCE)
+set target_db $::env(REROUTE_TARGET)
+read_db $build_dir/$source_db.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- shorted nets
+# The incremental global route of an ECO round can leave guides across a
+# macro, and the detailed router then shorts the net to the macro and its
+# supply pins: issue_command_a[13] and [14] over the tag macro, 16 shorts
+# after the third round of run tile-e13. Those nets lose their wires and
+# are routed again from new guides.
+set report [open $build_dir/reports/${source_db}_drc.rpt]
+set nets {}
+foreach line [split [read $report] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: net $name of the DRC report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+close $report
+puts "reroute: [llength $nets] nets with violations: [lmap net $nets {$net getName}]"
+if {[llength $nets] == 0} {
+  write_db $build_dir/$target_db.odb
+  exit
+}
+
+# ---------------------------------------------------------------- route
+if {![info exists clock_routing_layer]} {
+  error "reroute: the level's settings give no routing layers"
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${target_db}_congestion.rpt
+detailed_route -droute_end_iter 24 -output_drc $build_dir/reports/${target_db}_drc.rpt -verbose 1
+
+set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/${target_db}_drc.rpt]]]
+puts "reroute: $violations violations after the route"
+write_db $build_dir/$target_db.odb
