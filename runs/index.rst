@@ -57,6 +57,11 @@ tile-b3     tile_seq   ECO (B)      +39.3          0         +9.0      0        
 tile-e11    tile_seq   ECO          +36.4          0         +10.3     0           0      11,484
 tile-e12    tile_seq   ECO          stopped        n/a       n/a       n/a         0      11,484
 tile-e13    tile_seq   ECO          -46.1          -98.4     +10.4     0           16     11,484
+top-t9      kanun_seq  global rt    +1.4           0         +3.1      0           n/a    69,984
+top-c9a     kanun_seq  clock tree   n/a            n/a       n/a       not run     n/a    69,984
+top-c9b     kanun_seq  clock tree   n/a            n/a       n/a       not run     n/a    69,984
+top-c9      kanun_seq  clock tree   -8.8           -24.1     +7.9      not run     n/a    69,984
+top-g9      kanun_seq  global rt    +12.8          0         +10.0     0           n/a    69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -81,4 +86,5 @@ Record                     Runs
 ``tile_seq-b3.rst``        tile-b3: stepping B with a kept refusal module, timing repair
 ``own-checks.rst``         the project's own checks on bad inputs
 ``tile_seq-e13.rst``       tile-e12, tile-e13: repeater chains in the ECO rounds
+``kanun_seq-r9.rst``       top-t9 to top-r9: tile pin slots, SRAM straps, tree passes
 =========================  ===================================================

@@ -60,7 +60,14 @@ guides (``flow/scripts/reroute.tcl``, stage ``5_clean``) was tried on
 that database: the global route put ``issue_command_a[14]`` across the
 same macro again, and 14 shorts remained. The stage stays in the flow,
 since it changes nothing where a round leaves no markers, but it does
-not cure this case.
+not cure this case. A third round without ``-allow_congestion`` on the
+end of the incremental route (run tile-e13x, from the second round's
+database) gave the same markers through its fourth iteration (95, 23,
+21, 21) and was stopped. Each of the two nets runs from its driver in
+copy A's strip (x = 80 to 82 um, y = 117 to 125 um) to a BUFx2 wire
+buffer of the ECO's ``repair_design`` that was legalized against the
+west edge of the tag macro (x = 61.45 um), so that the short way crosses
+the macro, and the channel west of it is full.
 
 The repeaters' own nets explain why the slew figures fall slowly. One
 net of the first round, 55 um between its ends, was routed over 231 um:

@@ -32,9 +32,10 @@ miss stands in `signoff/pending` with its figure. The RTL is frozen at
 commit 2a05b80. Stepping B is a patch set in `eco/` that make applies to
 copies under `build/stepb/`.
 
-The databases of record of this build were made by the flow at commit
-2c5972a and signed off with the constraints of that commit (records in
-`runs/`, sign-off rows in `runs/signoff.csv`):
+The figures of record come from runs of the flow at commit 2c5972a,
+signed off with the constraints of that commit (records in `runs/`,
+sign-off rows in `runs/signoff.csv`). The partition's databases of that
+run are the build's; the top's were replaced by the rebuild below.
 
 - `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
   in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
@@ -65,13 +66,33 @@ The databases of record of this build were made by the flow at commit
   identical start, which stands as a 'tool:' row with a byte comparison in
   its place.
 
-The current commit also changes the ECO round: each net over the slew
-limit gets a buffer at its loads. In an analysis build of the partition
-(run tile-e11) that left 2 slew pins (407 ps) instead of 34, with setup
-+36.4 ps; the partition of record and the top were not rebuilt with it.
+The flow of the current commit differs from the one that made these
+databases, and its runs so far are recorded but not taken:
+
+- The partition's ECO rounds put repeaters every 30 um on long ways. Run
+  tile-e13 brought the slew pins to 6 at 416.7 ps, but its third round
+  routed two command nets across a tag macro (16 shorts), and a reroute
+  stage added for such markers did not clear them (14 left). The
+  partition of record stays tile-e10, and its views were written again
+  by this flow's views stage.
+- The partition's abstract now obstructs the tile pin field on M5 except
+  one slot over each pin, which removes the cause of the top's 4 shorts
+  and 2 M5 markers. The top's own SRAMs get their own M5 straps (VSS
+  cuts on the checkpoint store from 19 to 57), scan_en has an input
+  delay in the functional SDC so that the hold rounds repair its paths,
+  the partition model's early delays carry 5% more for the flat-timing
+  gap, and the top's ECO round splits clock leaves over 60 ps.
+- The top was rebuilt with these on tile-e10's views (run top-r9): clock
+  tree and global route as before or better (global route setup
+  +12.8 ps, hold +10.8 ps SS and +10.0 ps FF), and its detailed route
+  was still clearing its last markers when this commit landed. Its ECO
+  round and sign-off were not run.
+
 `make signoff` from a clean checkout and `make handoff` were not run in
-this build. CI (`.ci/run`) passed on a fresh clone of commit 2e78e89 with
-an empty home, in 12 minutes.
+this build (the top's hand-off views were written once, for one corner,
+as a trial of the script). CI (`.ci/run`) passed on a fresh clone of
+commit 2e78e89 with an empty home, in 12 minutes; it was not run on the
+current commit.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
