@@ -35,7 +35,8 @@ copies under `build/stepb/`.
 The figures of record come from runs of the flow at commit 2c5972a,
 signed off with the constraints of that commit (records in `runs/`,
 sign-off rows in `runs/signoff.csv`). The partition's databases of that
-run are the build's; the top's were replaced by the rebuild below.
+run are the build's; the top's final database is still run top-e8's, and
+its earlier stages were replaced by the rebuild below.
 
 - `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
   in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
@@ -91,8 +92,7 @@ databases, and its runs so far are recorded but not taken:
 `make signoff` from a clean checkout and `make handoff` were not run in
 this build (the top's hand-off views were written once, for one corner,
 as a trial of the script). CI (`.ci/run`) passed on a fresh clone of
-commit 2e78e89 with an empty home, in 12 minutes; it was not run on the
-current commit.
+commit 80e45ea with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
