@@ -12,7 +12,7 @@ eco_round = $(STAGE) -o $(BUILD_ROOT)/$(1)/$(3).spef -l $(BUILD_ROOT)/$(1)/logs/
 	  env DATABASE=$(3) $(call openroad_stage,$(1),$(2),$(FLOW_DIR)/scripts/extract.tcl) && \
 	$(STAGE) -o $(BUILD_ROOT)/$(1)/$(4).odb -l $(BUILD_ROOT)/$(1)/logs/$(4).log \
 	  -i "$(BUILD_ROOT)/$(1)/$(3).odb $(BUILD_ROOT)/$(1)/$(3).spef $(5) $(FLOW_DIR)/scripts/eco.tcl \
-	      $(FLOW_DIR)/scripts/report_stage.tcl" -s "$(6)" -- \
+	      $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/fence_buffers.tcl" -s "$(6)" -- \
 	  env ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_LOG=$(BUILD_ROOT)/$(1)/logs/$(4).log $(6) \
 	    $(call openroad_stage,$(1),$(2),$(FLOW_DIR)/scripts/eco.tcl)
 
@@ -80,21 +80,23 @@ tile_seq-route: tile_seq-grt
 	  -i "$(TILE_SEQ_BUILD)/5_grt.odb $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/route.tcl" -- \
 	  $(call openroad_stage,tile_seq,$(TILE_SEQ_THREADS),$(TILE_SEQ_DIR)/route.tcl)
 
-# Three ECO rounds, each on the extraction of the database before it. A
+# Four ECO rounds, each on the extraction of the database before it. A
 # round times the nets that its own buffers create without wire; the next
 # round sees them extracted. After two rounds one repair buffer's net was
-# left at 499 ps once routed (run tile-e8, 37 pins), so a third round
-# repairs what the second created. A length bound of 40 um (ECO_MAX_WIRE)
-# changed 3,123 nets and the reroute did not converge (run tile-e9), so the
-# partition sets none. The third round's incremental route put two command
-# nets across the tag macro (16 shorts, run tile-e13), so the nets that the
-# last round leaves with markers are routed once more from new guides.
+# left at 499 ps once routed (run tile-e8, 37 pins), and after three the
+# long-net buffers of the third (run tile-e11, 2 pins), so later rounds
+# repair what the one before created. A length bound of 40 um (ECO_MAX_WIRE)
+# changed 3,123 nets and the reroute did not converge (run tile-e9), and
+# repeater chains (ECO_LONG_NET_SEGMENT) left 16 shorts across a tag macro
+# (run tile-e13), so the partition sets neither. The nets that the last
+# round leaves with markers are routed once more from new guides.
 TILE_SEQ_ECO_ENV :=
 
 tile_seq-eco: tile_seq-route
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco2,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco3,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco3,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/5_clean.odb -l $(TILE_SEQ_BUILD)/logs/5_clean.log \
 	  -i "$(TILE_SEQ_BUILD)/5_eco.odb $(TILE_SEQ_BUILD)/reports/5_eco_drc.rpt $(TILE_SEQ_INPUTS) \
 	      $(FLOW_DIR)/scripts/reroute.tcl" -- \

@@ -62,6 +62,10 @@ top-c9a     kanun_seq  clock tree   n/a            n/a       n/a       not run  
 top-c9b     kanun_seq  clock tree   n/a            n/a       n/a       not run     n/a    69,984
 top-c9      kanun_seq  clock tree   -8.8           -24.1     +7.9      not run     n/a    69,984
 top-g9      kanun_seq  global rt    +12.8          0         +10.0     0           n/a    69,984
+top-r9      kanun_seq  routed       -1.3           -1.3      -0.1      0           11     69,984
+tile-e14    tile_seq   ECO          +39.3          0         +9.3      0           0      11,484
+tile-e15    tile_seq   ECO          +39.4          0         +10.1     0           0      11,484
+top-e9      kanun_seq  ECO          +7.1           0         -0.9      0           8      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -86,5 +90,6 @@ Record                     Runs
 ``tile_seq-b3.rst``        tile-b3: stepping B with a kept refusal module, timing repair
 ``own-checks.rst``         the project's own checks on bad inputs
 ``tile_seq-e13.rst``       tile-e12, tile-e13: repeater chains in the ECO rounds
-``kanun_seq-r9.rst``       top-t9 to top-r9: tile pin slots, SRAM straps, tree passes
+``kanun_seq-r9.rst``       top-t9 to top-e9: tile pin slots, SRAM straps, tree passes, sign-off
+``tile_seq-e14.rst``       tile-e14, tile-e15: a fourth ECO round on the partition
 =========================  ===================================================

@@ -91,6 +91,83 @@ Hold WNS at FF                 +7.9 ps     +7.9 ps     +10.0 ps    +10.0 ps
 Cells                          21,403      21,424      21,926      21,936
 =============================  ==========  ==========  ==========  ==========
 
-Detailed routing took longer than in run top-r8 (56 minutes). After 40
-iterations some 20 to 30 markers were left and the count rose again in
-the optimization iterations.
+Detailed routing took 3 h 53 min against 56 minutes in run top-r8. It
+ended after 64 iterations with 11 markers, all on M5 to M7 over the tile
+pins at the south-east corner of ``u_tile2`` (x = 115 to 117 um,
+y = 160.5 to 163 um): 7 shorts and 2 spacing markers between top nets
+of neighbouring pins, and 2 V6 cut spacing markers.
+
+5 ECO round (run top-e9)
+========================
+
+The first ECO round on run top-r9 stopped twice before it ran through:
+
+- ``DPL-0036``: two hold buffers of the ring node could not be legalized.
+  Repair adds buffers to no group, so cells that it put inside the north
+  fence were pushed out of it, where no site was free. The round now
+  hands new cells that lie in a fence to its group
+  (``flow/scripts/fence_buffers.tcl``), as the tree and global-route
+  stages do.
+- ``DPL-0033``: the six clock leaf copies were not legalized, because the
+  list of unchanged cells that legalization holds was taken after they
+  were added. It is now taken before.
+
+The hold round with ``scan_en`` free had also given up at -4.7 ps
+(``RSZ-0064``). In the functional SDC, the way from ``scan_en`` through
+the scan enable buffers to the far clock gates of the fault collector
+takes 2 ns at SS and misses setup by 1.6 ns at the functional period, so
+the resizer refused to add delay on those nets. Shift mode times that
+setup at its own period, so the round now ignores it
+(``set_false_path -setup -from scan_en``, removed after the round), and
+it then repaired all 43 endpoints with 3 buffers. The round took
+58 minutes and left 8 markers at the same corner of ``u_tile2``.
+
+A reroute stage for the 11 nets of those markers (the partition's
+``5_clean``) was tried on the top: it began at 380 violations and stood at
+319 after three iterations of ten minutes each, and was stopped. It is
+not in the top's flow.
+
+The final stage's threshold swaps first took back every round, since
+fast hold was already -0.9 ps and each round was judged against zero.
+A round is now judged against the hold that it starts from, where that
+is negative. With that change the final stage made 22 swaps: setup
+-10.2 to +7.1 ps at SS, hold -0.9 ps at FF.
+
+6 Sign-off of run top-e9
+========================
+
+The whole ``signoff run`` on run top-e9 (analysis build folder, flow of
+this commit with one ECO round) gave SIGNOFF FAIL with 20 checks passing:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_disp_cmp/_389_/A 0.3363 ns (at most 0.32)
+   fail hold/func/FF: -0.000875 ns (at least 0), u_dma_steer.write_data[3]$_DFFE_PP_/QN to u_dma_steer.write_data[83]$_DFFE_PP_/SI; 1 of 8800 endpoints miss
+   fail shorts: 5 shorts: net715 to net726, net716 to net736, net744 to net879, net762 to net887, net272 to net273
+   fail rule/V6.S.1-2-3: 2 of 'Min. spacing between V6 : 45nm' at (116.91, 162.83) in kanun_seq, (115.12, 162.45) in kanun_seq
+   drop/VDD 1.293 % (at most 2.4), 9.05 mV at u_checkpoint_store.u_regfile.u_macro (26.06, 240.672)
+   drop/VSS 1.838 % (at most 2.4), 12.9 mV at u_checkpoint_store.u_regfile.u_macro (26.06, 240.672)
+
+Clocks and IR failed only on their pending rows, which no longer had a
+miss under them, and the rows were removed.
+
+=============================  ==========  ==========
+Figure                         top-e8      top-e9
+=============================  ==========  ==========
+Setup WNS at SS                +25.0 ps    +7.1 ps
+Hold WNS at FF                 +1.8 ps     -0.9 ps
+Shift hold at SS               -80.5 ps    met
+Clock-pin slew at TT           71.4 ps     met
+Pins over the slew limit       0           1 (336.3 ps)
+VDD drop                       1.473%      1.293%
+VSS drop                       3.050%      1.838%
+Shorts (LVS)                   4           5
+DRC markers judged             2 (M5.S.2)  2 (V6.S.1-2-3)
+Checks passing                 23          20
+=============================  ==========  ==========
+
+The remaining hold miss is a direct scan connection between two DMA
+steering registers whose capture leaf the round's clock leaf split made
+63 ps later than the launch leaf. All shorts and markers lie in the one
+corner of ``u_tile2`` named above, on the top nets of neighbouring tile
+pins.

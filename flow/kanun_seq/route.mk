@@ -29,17 +29,21 @@ kanun_seq-route: kanun_seq-grt
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/route.tcl)
 
-# One ECO round on the extraction of the routed top. The top's detailed
+# Two ECO rounds on the extraction of the routed top. The top's detailed
 # route of a round took 40 minutes on six threads before it stopped on a pin
 # without access point, and as long again after, for 9 slew pins and a
-# hold miss of 31.9 ps before the round (run top-r6). What the round's own
-# buffers leave is taken by the final stage's threshold swaps. The round
-# also splits clock leaves over 60 ps at SS in the extraction, the bound of
-# sign-off at TT.
-KANUN_SEQ_ECO_ENV := TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ECO_CLOCK_PIN_SLEW=60
+# hold miss of 31.9 ps before the round (run top-r6). What the rounds' own
+# buffers leave is taken by the final stage's threshold swaps. A round also
+# splits clock leaves over 60 ps at SS in the extraction, the bound of
+# sign-off at TT. The first round's splits moved clock arrivals in the DMA
+# steering registers, and a scan connection there missed hold by 0.9 ps at
+# FF once extracted (run top-e9), which the second round repairs.
+KANUN_SEQ_ECO_ENV := TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ECO_CLOCK_PIN_SLEW=60 ECO_LONG_NET_SEGMENT=30
 
 kanun_seq-eco: kanun_seq-route
 	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_route,5_eco,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc \
+	  $(FLOW_DIR)/scripts/clock_split.tcl,$(KANUN_SEQ_ECO_ENV))
+	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_eco,5_eco2,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc \
 	  $(FLOW_DIR)/scripts/clock_split.tcl,$(KANUN_SEQ_ECO_ENV))
 
 # ---------------------------------------------------------------- final and GDS
@@ -54,7 +58,7 @@ TILE_SEQ_GDS        := $(BUILD_ROOT)/tile_seq/6_final.gds
 
 kanun_seq-final: kanun_seq-eco
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.spef -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
-	  -i "$(KANUN_SEQ_BUILD)/5_eco.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
+	  -i "$(KANUN_SEQ_BUILD)/5_eco2.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
 	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/final.tcl)

@@ -79,6 +79,14 @@ remove_fillers
 global_route -allow_congestion -congestion_report_file $build_dir/reports/${eco_target}_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 
+# ---------------------------------------------------------------- cells before
+# Cells that keep their master are held in legalization, so cells added
+# from here on, the clock leaf copies included, are placed by it.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # ---------------------------------------------------------------- clock leaves
 # The tree stage judges clock-pin slew on estimated wires. On the routed top
 # one gated leaf of the DMA steering registers reached 77.7 ps at SS in the
@@ -126,10 +134,6 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
 # Timing is closed by the threshold swaps of the final stage. What routing
 # leaves over the slew limit, on long nets from the channel mouths and on
 # scan connections, needs buffers, and so new wires.
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 # ---------------------------------------------------------------- long nets
 # repair_design times the nets that it changes without wire. In earlier
 # rounds it left BUFx2 on 40 to 50 um of wire and a BUFx16f whose 25 loads
@@ -138,14 +142,14 @@ foreach inst [$block getInsts] {
 # extraction gets a buffer at the centre of its loads, or of each half of
 # them where they are spread wide, and a weak buffer driving it is made
 # strong. A gate gets a buffer near itself.
-# A BUFx12f still reached 330 to 407 ps at the end of 130 um from a west
-# port buffer to the command buffer's pins (run tile-e11), so a way longer
-# than one segment gets repeaters spaced evenly along it. At 60 um apart,
-# some repeaters' nets still read 450 ps once routed (run tile-e12).
+# Where a level sets a segment length (ECO_LONG_NET_SEGMENT), a way longer
+# than one segment gets repeaters spaced evenly along it, and a single load
+# gets none at itself. On the partition's full channels beside the data
+# macros such chains detoured on M2 and M3 and one round left 16 shorts
+# (run tile-e13), so the partition sets none.
 set long_net_buffer    BUFx12f_ASAP7_75t_SL
 set long_net_span      30.0          ;# um, spread of loads that is split
 set long_net_reach     10.0          ;# um from the driver to a load group
-set long_net_segment   30.0          ;# um between repeaters
 set strong_drivers     {BUFx12f BUFx16f BUFx24}
 set dbu [$block getDbUnitsPerMicron]
 
@@ -202,16 +206,22 @@ foreach net_name $violators {
   foreach group $groups {
     lassign [centre_of $group] x y
     set reach [expr {abs($x - $from_x) + abs($y - $from_y)}]
-    set segments [expr {max(1, int(ceil($reach / $long_net_segment)))}]
     set stops {}
-    if {[llength $group] > 1 && ($gate || $reach > $long_net_reach || [llength $groups] > 1)} {
+    if {[info exists ::env(ECO_LONG_NET_SEGMENT)]} {
+      set segments [expr {max(1, int(ceil($reach / $::env(ECO_LONG_NET_SEGMENT))))}]
+      if {[llength $group] > 1 && ($gate || $reach > $long_net_reach || [llength $groups] > 1)} {
+        lappend stops 1.0
+      }
+      for {set stop [expr {$segments - 1}]} {$stop > 0} {incr stop -1} {
+        lappend stops [expr {double($stop) / $segments}]
+      }
+      if {$gate} {
+        lappend stops [expr {0.25 / $segments}]
+      }
+    } elseif {$gate} {
+      lappend stops 0.25
+    } elseif {$reach > $long_net_reach || [llength $groups] > 1} {
       lappend stops 1.0
-    }
-    for {set stop [expr {$segments - 1}]} {$stop > 0} {incr stop -1} {
-      lappend stops [expr {double($stop) / $segments}]
-    }
-    if {$gate} {
-      lappend stops [expr {0.25 / $segments}]
     }
 
     # Each stop's buffer drives the one beyond it, from the loads back
@@ -255,11 +265,17 @@ if {[info exists ::env(ECO_MAX_WIRE)]} {
 # once routed one round took the partition from -6.7 to -320 ps. Setup is
 # closed by the threshold swaps of the final stage, which keep every wire.
 # Functional mode holds scan_en by case analysis, so a second hold round runs
-# with it free, as in the clock tree stage.
+# with it free, as in the clock tree stage. Its way through the scan enable
+# buffers to the far clock gates takes 2 ns at SS, which misses setup at the
+# functional period, and the resizer refused to add hold delay on such paths
+# (RSZ-0064, -4.7 ps left on the west port registers, run top-r9). Shift mode
+# times that setup at its own period, so this round ignores it.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 
@@ -275,6 +291,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -75,6 +75,10 @@ set vt_swap_rounds 6
 set vt_swap_margin 5.0               ;# ps of setup slack sought at SS
 set swap_file $build_dir/reports/vt_swaps.txt
 set db [ord::get_db]
+# A swap may not make fast hold worse than the ECO rounds left it, nor
+# negative where it was met. A miss of -0.9 ps on a scan connection, which no
+# swap touches, took back every round of run top-e9.
+set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]])}]
 set chosen {}
 for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   set candidates {}
@@ -100,7 +104,7 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
     break
   }
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  if {$hold < 0} {
+  if {$hold < $hold_floor} {
     foreach swap $round_swaps {
       lassign $swap name from to
       replace_cell [get_cells $name] [lindex [get_lib_cells */$from] 0]
@@ -167,7 +171,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  if {$hold < 0} {
+  if {$hold < $hold_floor} {
     take_back $round_swaps
     puts "vt_swap: slew round $round taken back, fast hold would be [format %.1f $hold] ps"
     break
@@ -201,7 +205,7 @@ if {[info exists port_register_pattern]} {
     set leaf_swaps [concat $leaf_swaps [swap_faster $name]]
   }
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  if {$hold < 0} {
+  if {$hold < $hold_floor} {
     take_back $leaf_swaps
     puts "vt_swap: clock leaves taken back, fast hold would be [format %.1f $hold] ps"
   } else {
