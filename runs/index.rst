@@ -66,6 +66,7 @@ top-r9      kanun_seq  routed       -1.3           -1.3      -0.1      0        
 tile-e14    tile_seq   ECO          +39.3          0         +9.3      0           0      11,484
 tile-e15    tile_seq   ECO          +39.4          0         +10.1     0           0      11,484
 top-e9      kanun_seq  ECO          +7.1           0         -0.9      0           8      69,984
+top-e10     kanun_seq  ECO          +6.9           0         +9.4      0           4      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -90,6 +91,6 @@ Record                     Runs
 ``tile_seq-b3.rst``        tile-b3: stepping B with a kept refusal module, timing repair
 ``own-checks.rst``         the project's own checks on bad inputs
 ``tile_seq-e13.rst``       tile-e12, tile-e13: repeater chains in the ECO rounds
-``kanun_seq-r9.rst``       top-t9 to top-e9: tile pin slots, SRAM straps, tree passes, sign-off
+``kanun_seq-r9.rst``       top-t9 to top-e10: tile pin slots, SRAM straps, ECO rounds, sign-off
 ``tile_seq-e14.rst``       tile-e14, tile-e15: a fourth ECO round on the partition
 =========================  ===================================================

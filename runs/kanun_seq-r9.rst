@@ -4,7 +4,7 @@
    ------------------------------------------------------------------
 
 =====================================================
-Runs top-t9 to top-e9: top level with tile pin slots
+Runs top-t9 to top-e10: top level with tile pin slots
 =====================================================
 
 1 Changes since run top-e8
@@ -171,3 +171,46 @@ steering registers whose capture leaf the round's clock leaf split made
 63 ps later than the launch leaf. All shorts and markers lie in the one
 corner of ``u_tile2`` named above, on the top nets of neighbouring tile
 pins.
+
+7 Second ECO round (run top-e10)
+================================
+
+The hold miss of run top-e9 is what the ECO round is for, so the top's
+flow now runs two rounds, as the partition's does. The second round on
+the extraction of the first split no clock leaf, put 5 buffers on the
+one slow net and 8 hold buffers in, changed 29 nets and took 67 minutes.
+Its route left 4 markers, again all at the south-east corner of
+``u_tile2``. The final stage's swaps (21) gave setup +6.9 ps at SS and
+hold +9.4 ps at FF. The whole ``signoff run`` in the main build folder
+gave SIGNOFF FAIL with 23 checks passing. Slack and electrical failed
+only on their pending rows, which had no miss left under them and were
+removed:
+
+.. code-block:: text
+
+   fail shorts: 3 shorts: net744 to net869 on M7 at 113.296 161.424 um, net716 to net872 on M7 at 114.128 160.944 um, net275 to net713 on M7 at 116.560 160.656 um
+   fail rules/Lef58CutSpacingTable/V6: 1 in .../routing/violations.txt: net726 at 116.912 162.832 um
+   fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (116.91, 162.83) in kanun_seq
+
+=============================  ==========  ==========  ==========
+Figure                         top-e8      top-e9      top-e10
+=============================  ==========  ==========  ==========
+Setup WNS at SS                +25.0 ps    +7.1 ps     +6.9 ps
+Hold WNS at FF                 +1.8 ps     -0.9 ps     +9.4 ps
+Shift hold at SS               -80.5 ps    met         met
+Clock-pin slew at TT           71.4 ps     met         met
+Pins over the slew limit       0           1           0
+VDD drop                       1.473%      1.293%      1.293%
+VSS drop                       3.050%      1.838%      1.838%
+Shorts (LVS)                   4           5           3
+DRC markers judged             2           2           1
+Checks passing                 23          20          23
+=============================  ==========  ==========  ==========
+
+What is left of the top's own misses sits in one spot: the M7 tracks
+over the tile pins at the south-east corner of ``u_tile2``, where each
+ECO round's router cleared some markers and left others between the
+same top nets of neighbouring pins. The other three copies, whose pin
+fields are the same, have none there. The cause was not found in this
+build; the partition's abstract and the top's grid over the pin fields
+are the first things to compare between the copies.

@@ -32,11 +32,11 @@ miss stands in `signoff/pending` with its figure. The RTL is frozen at
 commit 2a05b80. Stepping B is a patch set in `eco/` that make applies to
 copies under `build/stepb/`.
 
-The figures of record come from runs of the flow at commit 2c5972a,
-signed off with the constraints of that commit (records in `runs/`,
-sign-off rows in `runs/signoff.csv`). The partition's databases of that
-run are the build's; the top's final database is still run top-e8's, and
-its earlier stages were replaced by the rebuild below.
+The top's figures come from run top-e10, made in the build folder by the
+flow of this commit from its floorplan on the views of partition run
+tile-e10 (records `runs/kanun_seq-r9.rst`, sign-off rows in
+`runs/signoff.csv`). The partition's figures come from run tile-e10,
+made by the flow of commit 2c5972a, whose databases are the build's.
 
 - `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
   in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
@@ -44,67 +44,51 @@ its earlier stages were replaced by the rebuild below.
   simulation and IR (0.414%). Open: electrical, 34 pins over the slew
   limit (503 ps) on nine nets whose buffers the ECO rounds sized without
   wire. The own checks on the final database pass.
-- `kanun_seq`, run top-e8, routed on tile-e10's views with one ECO round:
-  SIGNOFF FAIL, 23 checks pass, among them electrical, structure,
-  crossings, routing, macros, equivalence, gate-level simulation and port
-  skew; functional slack passes at every corner (setup +25.0 ps SS, hold
-  +1.8 ps FF). Open: shift hold -80.5 ps on 108 scan enable paths (after
-  the shift SDC fix of commit 2c5972a, slack group run again), clock-pin
-  slew 71.4 ps on 5 pins, VSS drop 3.05% at the checkpoint store's macro,
-  4 shorts and 2 M5 spacing markers not yet traced, and the partition's
-  open run. The own checks and the scan shift simulation of all 22 chains
-  pass on the final databases of both levels.
-- Flat timing: `func` passes at SS and FF, TT misses hold by 0.6 ps on one
-  endpoint, and `shift` fails on the top's scan enable paths only. The IR
-  sum passes on VDD (1.887%) and fails on VSS (3.404% against 3%).
+- `kanun_seq`, run top-e10, two ECO rounds on routed run top-r9: SIGNOFF
+  FAIL. Slack passes in both modes at every corner (setup +6.9 ps SS,
+  hold +9.4 ps FF, the shift hold from `scan_en` included), as do
+  electrical, clocks (clock-pin slew and port skew), IR (VDD 1.29%, VSS
+  1.84% against 2.4%), structure, crossings, macros, equivalence,
+  gate-level simulation, coverage and mutants. Open: 3 shorts on M7 and
+  one V6 cut spacing marker between top nets over the tile pins at the
+  south-east corner of `u_tile2`, which routing, LVS and DRC report, and
+  the partition's open run.
+- Flat timing and the IR sum of run top-e10 are in `runs/kanun_seq-r9.rst`
+  with the sign-off of the stepping B top on it.
 - Stepping B, run tile-b3 on tile-e10: 23 logic cells added, none moved,
   10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
   equivalence against the resynthesized netlist and against the patched
   RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
   partition's slew pins. The stepping B top (the base top's database with
-  the stepping B partition's views) was built and signed off with the base
-  top's misses; its frozen check cannot compare a database with an
-  identical start, which stands as a 'tool:' row with a byte comparison in
-  its place.
+  the stepping B partition's views) is signed off with the base top's
+  misses; its frozen check cannot compare a database with an identical
+  start, which stands as a 'tool:' row with a byte comparison in its
+  place.
 
-The flow of the current commit differs from the one that made these
-databases, and its runs so far are recorded but not taken:
-
-- The partition's ECO rounds put repeaters every 30 um on long ways. Run
-  tile-e13 brought the slew pins to 6 at 416.7 ps, but its third round
-  routed two command nets across a tag macro (16 shorts), and a reroute
-  stage added for such markers did not clear them (14 left). The
-  partition of record stays tile-e10, and its views were written again
-  by this flow's views stage.
-- The partition's abstract now obstructs the tile pin field on M5 except
-  one slot over each pin, which removes the cause of the top's 4 shorts
-  and 2 M5 markers. The top's own SRAMs get their own M5 straps (VSS
-  cuts on the checkpoint store from 19 to 57), scan_en has an input
-  delay in the functional SDC so that the hold rounds repair its paths,
-  the partition model's early delays carry 5% more for the flat-timing
-  gap, and the top's ECO round splits clock leaves over 60 ps.
-- The top was rebuilt with these on tile-e10's views (run top-r9): clock
-  tree and global route as before or better (global route setup
-  +12.8 ps, hold +10.8 ps SS and +10.0 ps FF), and its detailed route
-  was still clearing its last markers when this commit landed. Its ECO
-  round and sign-off were not run.
+The partition flow of this commit differs from the one that made run
+tile-e10: its ECO rounds put one buffer at the centre of the loads of a
+slow net, in four rounds. In an analysis build it gave run tile-e14,
+with no router marker and 3 pins over the slew limit at 419 ps (2 at
+426.5 ps with repeaters in the last round, run tile-e15). Its abstract
+differs from tile-e10's, so the top was not rebuilt on it in this build,
+and a clean build would give tile-e14 and a top placed on its views.
 
 `make signoff` from a clean checkout and `make handoff` were not run in
 this build (the top's hand-off views were written once, for one corner,
 as a trial of the script). CI (`.ci/run`) passed on a fresh clone of
-commit 80e45ea with an empty home.
+commit c4754b9 with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +25.0 ps; flat +25.0 ps | tile-e10, top-e8 |
-| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +1.8 ps, shift -80.5 ps at SS; flat +1.8 ps, TT -0.6 ps | tile-e10, top-e8 |
-| Port registers within 5% of the period of the mean | partition 59.6 ps; top 48.1 ps (func, SS) | tile-e10, top-e8 |
-| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 71.4 ps on 5 pins | tile-e10, top-e8 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.473% VDD, 3.050% VSS; sum 1.887% and 3.404% | tile-e10, top-e8 |
-| DRC and LVS | partition clean; top 2 M5 markers, 4 shorts | tile-e10, top-e8 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.9 ps | tile-e10, top-e10 |
+| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.4 ps, shift met at every corner | tile-e10, top-e10 |
+| Port registers within 5% of the period of the mean | partition 59.6 ps; top 51.5 ps (func, SS) | tile-e10, top-e10 |
+| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 54.2 ps | tile-e10, top-e10 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS | tile-e10, top-e10 |
+| DRC and LVS | partition clean; top 1 V6 marker, 3 shorts | tile-e10, top-e10 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
 | Partition utilization 52% | 53.4% placed, 56.6% routed | tile-p4, tile-e10 |
@@ -112,7 +96,7 @@ results, with the run that gave each figure.
 | Channels between partitions at most 12 um | 11.136 um | top-p5 |
 | Copies at least 5 um apart | sequencers 6.0 um, dispatchers 6.2 um | tile-p4, top-p5 |
 | Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,585 routed | tile-e10 |
-| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,109 routed | top-e8 |
+| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,136 routed | top-e10 |
 | Stepping B: at most 300 cells added or moved | 23 added, 0 moved | tile-b3 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
