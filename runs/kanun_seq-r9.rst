@@ -214,3 +214,33 @@ same top nets of neighbouring pins. The other three copies, whose pin
 fields are the same, have none there. The cause was not found in this
 build; the partition's abstract and the top's grid over the pin fields
 are the first things to compare between the copies.
+
+8 Flat timing, IR sum and the stepping B top on run top-e10
+===========================================================
+
+Flat timing (``make flat-timing``, both netlists with their extractions)
+passed in both modes at every corner. The model and the flat netlist
+now agree on the worst hold within 0.4 ps at FF:
+
+======  ======  ==========  ==========  ==========
+Mode    Corner  Setup WNS   Hold WNS    Verdict
+======  ======  ==========  ==========  ==========
+func    SS      +6.9 ps     +23.6 ps    PASS
+func    FF      +316.2 ps   +9.8 ps     PASS
+func    TT      +222.4 ps   +16.5 ps    PASS
+shift   SS      +336.8 ps   +23.6 ps    PASS
+shift   FF      +418.9 ps   +9.8 ps     PASS
+shift   TT      +389.3 ps   +16.5 ps    PASS
+======  ======  ==========  ==========  ==========
+
+The IR sum (``make ir-sum``) read 1.707% on VDD and 2.192% on VSS
+against 3% (partition run tile-e10 0.414% and 0.354%). The top's own
+checks (27) and the scan shift simulation of all 22 chains passed on the
+final databases. The stepping B top, run top-e10's database with the
+views of partition run tile-b3, gave SIGNOFF FAIL with 22 checks
+passing: the base top's shorts and marker, its frozen and goals rows
+(the command still refuses a start equal to the final layout), and its
+levels row, which read a stepping B partition report written before
+that report's own pending rows were cleared.
+The stepping B partition's sign-off, repeated on run tile-b3 afterwards,
+gave SIGNOFF OPEN with 28 checks passing and electrical open.

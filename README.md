@@ -53,17 +53,20 @@ made by the flow of commit 2c5972a, whose databases are the build's.
   one V6 cut spacing marker between top nets over the tile pins at the
   south-east corner of `u_tile2`, which routing, LVS and DRC report, and
   the partition's open run.
-- Flat timing and the IR sum of run top-e10 are in `runs/kanun_seq-r9.rst`
-  with the sign-off of the stepping B top on it.
+- Flat timing of run top-e10 passes in both modes at SS, TT and FF (setup
+  +6.9 ps SS, hold +9.8 ps FF), and the IR sum passes (VDD 1.707%, VSS
+  2.192% against 3%). The top's own checks (27) and the scan shift
+  simulation of all 22 chains pass on the final databases of tile-e10
+  and top-e10.
 - Stepping B, run tile-b3 on tile-e10: 23 logic cells added, none moved,
   10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
   equivalence against the resynthesized netlist and against the patched
   RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
-  partition's slew pins. The stepping B top (the base top's database with
-  the stepping B partition's views) is signed off with the base top's
-  misses; its frozen check cannot compare a database with an identical
-  start, which stands as a 'tool:' row with a byte comparison in its
-  place.
+  partition's slew pins. The stepping B top (run top-e10's database with
+  the stepping B partition's views) gave SIGNOFF FAIL with 22 checks
+  passing and the base top's misses; its frozen check still refuses a
+  start that equals the final layout (signoff 1.6d), which stands as a
+  'tool:' row with a byte comparison in its place.
 
 The partition flow of this commit differs from the one that made run
 tile-e10: its ECO rounds put one buffer at the centre of the loads of a
@@ -83,11 +86,11 @@ results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.9 ps | tile-e10, top-e10 |
-| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.4 ps, shift met at every corner | tile-e10, top-e10 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.9 ps; flat +6.9 ps | tile-e10, top-e10 |
+| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.4 ps, shift met at every corner; flat +9.8 ps | tile-e10, top-e10 |
 | Port registers within 5% of the period of the mean | partition 59.6 ps; top 51.5 ps (func, SS) | tile-e10, top-e10 |
 | Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 54.2 ps | tile-e10, top-e10 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS | tile-e10, top-e10 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% | tile-e10, top-e10 |
 | DRC and LVS | partition clean; top 1 V6 marker, 3 shorts | tile-e10, top-e10 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
@@ -101,7 +104,7 @@ results, with the run that gave each figure.
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
-| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-e8 |
+| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-e10 |
 
 The partition is smaller than planned: at the planned window depth of 8 it
 synthesized to 11,483 cells, and the largest legal depth, 12, was chosen.
