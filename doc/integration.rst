@@ -378,7 +378,7 @@ corner with the workload's activity.
 
 Neither level of either revision has passed sign-off yet. The open
 items are listed below with the figure of an earlier run and the figure
-of the current databases (partition tile-e10, top top-e8, stepping B
+of the current databases (partition tile-e10, top top-c11, stepping B
 tile-b3).
 
 ========================================  =========================================  ==========================================
@@ -386,26 +386,26 @@ Item                                      Earlier                               
 ========================================  =========================================  ==========================================
 Partition sign-off, base                  OPEN in run tile-e6: 2 pins over the slew  OPEN: 34 pins over the slew limit,
                                           limit, 393 ps against 320 ps at SS         503 ps at SS
-Top sign-off, base                        FAIL in run top-r5                         FAIL, items below
-Top setup and hold                        setup -57.0 ps at SS, hold -7.8 ps at TT   func passes (setup +25.0 ps SS, hold
-                                                                                     +1.8 ps FF); shift hold -80.5 ps at SS
-                                                                                     on 108 scan enable paths
-Top clocks                                port skew 67.7 ps, clock-pin slew 117 ps   port skew 48.1 ps passes; clock-pin slew
-                                          at TT                                      71.4 ps at TT on 5 pins
+Top sign-off, base                        FAIL in run top-r5                         OPEN, items below
+Top setup and hold                        setup -57.0 ps at SS, hold -7.8 ps at TT   pass in both modes (setup +6.6 ps SS,
+                                                                                     hold +9.0 ps FF)
+Top clocks                                port skew 67.7 ps, clock-pin slew 117 ps   pass: port skew 51.4 ps, clock-pin
+                                          at TT                                      slew 54.2 ps at TT
 Top slew                                  554 ps on 80 pins at SS                    passes
-Top LVS and routing                       6 shorts, 12 router markers                4 shorts, 2 M5 spacing markers, no
-                                                                                     router marker
-Top static drop                           3.58% VDD, 3.69% VSS against 2.4%          1.47% VDD, 3.05% VSS
-Sum of both drops                         4.00% VDD, 4.04% VSS against 3%            1.89% VDD, 3.40% VSS
-Flat timing of both levels                ``func`` setup -53.3 ps, hold -33.6 ps,    ``func`` passes at SS and FF, TT hold
-                                          ``shift`` hold -451 ps                     -0.6 ps; ``shift`` hold -80.5 ps at SS
+Top LVS and routing                       6 shorts, 12 router markers                1 short on M7 and 1 V6 cut spacing
+                                                                                     marker over u_tile2's tile pins
+Top static drop                           3.58% VDD, 3.69% VSS against 2.4%          passes: 1.293% VDD, 1.838% VSS
+Sum of both drops                         4.00% VDD, 4.04% VSS against 3%            passes: 1.707% VDD, 2.192% VSS
+Flat timing of both levels                ``func`` setup -53.3 ps, hold -33.6 ps,    passes in both modes at SS, TT and FF
+                                          ``shift`` hold -451 ps                     (setup +6.6 ps SS, hold +7.9 ps FF)
 Stepping B partition                      FAIL in run tile-b2                        open on the base partition's slew pins;
                                                                                      slack and equivalence pass
 Stepping B top                            not built                                  built from the base top; its sign-off
                                                                                      shares the base top's misses
 Own checks of the final databases         not run                                    pass at both levels; 22 of 22 chains
                                                                                      shift on the final netlists
-Hand-off views                            not written                                not written in this build
+Hand-off views                            not written                                written by ``make handoff`` for both
+                                                                                     revisions from these databases
 ========================================  =========================================  ==========================================
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is

@@ -28,7 +28,7 @@ stepb_stage = env LEVEL=$(1) NUM_CORES=$(3) \
 	$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(3) $(4)
 
 .PHONY: tile_seq_b tile_seq_b-synth tile_seq_b-platform tile_seq_b-views tile_seq_b-frozen tile_seq_b-scan
-.PHONY: kanun_seq_b
+.PHONY: kanun_seq_b kanun_seq_b-frozen
 
 # ---------------------------------------------------------------- synthesis
 # The base partition's ORFS settings, with the patched RTL in place of rtl/.
@@ -162,3 +162,14 @@ kanun_seq_b: tile_seq_b-views
 	      ADDITIONAL_LEFS='$(KANUN_SEQ_B_LEFS)' ADDITIONAL_GDS='$(TILE_SEQ_B_BUILD)/6_final.gds') && \
 	    cp $(KANUN_SEQ_B_RESULTS)/6_final.gds $(KANUN_SEQ_B_BUILD)/6_final.gds"
 	@sed -n '1,8p' $(KANUN_SEQ_B_BUILD)/reports/final_stepb.txt
+
+# The sign-off's frozen check refuses a start that equals the final layout,
+# which the stepping B top is, so its database is compared byte for byte.
+KANUN_SEQ_B_START ?= $(KANUN_SEQ_B_TOP)/6_final.odb
+
+kanun_seq_b-frozen: kanun_seq_b
+	@if cmp $(KANUN_SEQ_B_START) $(KANUN_SEQ_B_BUILD)/6_final.odb; then \
+	  echo "PASS the stepping B top's database is the base top's, byte for byte"; \
+	else \
+	  echo "FAIL the stepping B top's database differs from $(KANUN_SEQ_B_START)"; exit 1; \
+	fi

@@ -109,7 +109,7 @@ signoff-kanun_seq_b: kanun_seq_b
 # since an OPEN verdict also exits 0.
 SIGNOFF_ITEMS := tile_seq-final tile_seq-views kanun_seq-final signoff-tile_seq signoff-kanun_seq \
                  flat-timing ir-sum scan-final xcheck copies tile_seq-checks-final kanun_seq-checks-final \
-                 tile_seq_b tile_seq_b-frozen tile_seq_b-scan kanun_seq_b signoff-tile_seq_b signoff-kanun_seq_b \
+                 tile_seq_b tile_seq_b-frozen tile_seq_b-scan kanun_seq_b kanun_seq_b-frozen signoff-tile_seq_b signoff-kanun_seq_b \
                  handoff
 
 signoff-item-%: %

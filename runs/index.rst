@@ -67,6 +67,9 @@ tile-e14    tile_seq   ECO          +39.3          0         +9.3      0        
 tile-e15    tile_seq   ECO          +39.4          0         +10.1     0           0      11,484
 top-e9      kanun_seq  ECO          +7.1           0         -0.9      0           8      69,984
 top-e10     kanun_seq  ECO          +6.9           0         +9.4      0           4      69,984
+top-c10     kanun_seq  reroute      +6.6           0         +10.1     0           2      69,984
+top-c11     kanun_seq  reroute      +6.6           0         +9.0      0           2      69,984
+top-c12     kanun_seq  reroute      +6.6           0         +10.1     0           21     69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -93,4 +96,5 @@ Record                     Runs
 ``tile_seq-e13.rst``       tile-e12, tile-e13: repeater chains in the ECO rounds
 ``kanun_seq-r9.rst``       top-t9 to top-e10: tile pin slots, SRAM straps, ECO rounds, sign-off
 ``tile_seq-e14.rst``       tile-e14, tile-e15: a fourth ECO round on the partition
+``kanun_seq-c10.rst``      top-c10 to top-c12: reroute at u_tile2's pin corner
 =========================  ===================================================

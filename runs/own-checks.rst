@@ -32,4 +32,5 @@ Check                                   Bad input                               
 ``tests/scan/run.sh``                   routed partition with the SI of a chain 2 flop taken        chains 1 and 2 fail, exit 1
                                         from a chain 1 flop
 ``tests/scan/run.sh``                   ``SCAN_STAGE=6_final`` before either final database exists  0 passed, 22 failed, exit 1
+``make kanun_seq_b-frozen``              ``KANUN_SEQ_B_START`` set to the top's ``5_clean.odb``       FAIL line, exit 1
 ======================================  ==========================================================  ========================================

@@ -7,14 +7,14 @@ kanun_seq,core_area_um2,69276
 kanun_seq,die_area_um2,69984
 kanun_seq,excepted_endpoints,353
 kanun_seq,exceptions,16
-kanun_seq,hold_slack_ns,0.008208
+kanun_seq,hold_slack_ns,0.008999
 kanun_seq,max_delays_ns,13.475
 kanun_seq,period_ns,1.25
 kanun_seq,power_mw,146.659
-kanun_seq,setup_slack_ns,0.006944
+kanun_seq,setup_slack_ns,0.006574
 kanun_seq,synth_cells,16373
 kanun_seq,timed_endpoints,22972
-kanun_seq,wire_length_um,388989
+kanun_seq,wire_length_um,388986
 kanun_seq_b,bench_cmd_rate_pct,99.21
 kanun_seq_b,bench_dma_rate_pct,100
 kanun_seq_b,bench_read_rate_pct,99.21
@@ -23,14 +23,14 @@ kanun_seq_b,core_area_um2,69276
 kanun_seq_b,die_area_um2,69984
 kanun_seq_b,excepted_endpoints,353
 kanun_seq_b,exceptions,16
-kanun_seq_b,hold_slack_ns,0.008209
+kanun_seq_b,hold_slack_ns,0.008999
 kanun_seq_b,max_delays_ns,13.475
 kanun_seq_b,period_ns,1.25
 kanun_seq_b,power_mw,146.699
-kanun_seq_b,setup_slack_ns,0.006944
+kanun_seq_b,setup_slack_ns,0.006574
 kanun_seq_b,synth_cells,16373
 kanun_seq_b,timed_endpoints,22972
-kanun_seq_b,wire_length_um,388989
+kanun_seq_b,wire_length_um,388986
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21

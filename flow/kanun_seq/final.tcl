@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/kanun_seq/settings.tcl
 
 # ---------------------------------------------------------------- design
-read_db $build_dir/5_eco2.odb
+read_db $build_dir/5_clean.odb
 read_liberty -corner slow $tile_views/${tile_master}_ss.lib
 read_liberty -corner fast $tile_views/${tile_master}_ff.lib
 source $platform(SET_RC_TCL)
@@ -36,7 +36,7 @@ foreach corner [dict keys $timing_corners] {
 set stage final
 source $flow_dir/scripts/report_stage.tcl
 # Markers of the last detailed route, the ECO rounds' where they rerouted
-foreach drc_file [list $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
+foreach drc_file [list $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
   if {[file exists $drc_file]} {
     break
   }

@@ -37,7 +37,13 @@ kanun_seq-route: kanun_seq-grt
 # splits clock leaves over 60 ps at SS in the extraction, the bound of
 # sign-off at TT. The first round's splits moved clock arrivals in the DMA
 # steering registers, and a scan connection there missed hold by 0.9 ps at
-# FF once extracted (run top-e9), which the second round repairs.
+# FF once extracted (run top-e9), which the second round repairs. The nets
+# that the second round leaves with markers are routed once more from new
+# guides: 4 markers between port nets over u_tile2's pin field after the
+# second round of run top-e10, 2 after the reroute (run top-c10). Routing
+# every net within 1.5 um of a marker again as well left 21 (run top-c12).
+# The M7 corridors at the pin corners changed nothing here, since the
+# rerouted nets' pins lie inside them (run top-c11).
 KANUN_SEQ_ECO_ENV := TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ECO_CLOCK_PIN_SLEW=60 ECO_LONG_NET_SEGMENT=30
 
 kanun_seq-eco: kanun_seq-route
@@ -45,6 +51,11 @@ kanun_seq-eco: kanun_seq-route
 	  $(FLOW_DIR)/scripts/clock_split.tcl,$(KANUN_SEQ_ECO_ENV))
 	@$(call eco_round,kanun_seq,$(KANUN_SEQ_THREADS),5_eco,5_eco2,$(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/func.sdc \
 	  $(FLOW_DIR)/scripts/clock_split.tcl,$(KANUN_SEQ_ECO_ENV))
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_clean.odb -l $(KANUN_SEQ_BUILD)/logs/5_clean.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_eco2.odb $(KANUN_SEQ_BUILD)/reports/5_eco2_drc.rpt $(KANUN_SEQ_STAGE_INPUTS) \
+	      $(FLOW_DIR)/scripts/reroute.tcl $(KANUN_SEQ_DIR)/pin_corridors.tcl" -- \
+	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_clean_drc.rpt && env REROUTE_SOURCE=5_eco2 REROUTE_TARGET=5_clean \
+	    TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ROUTE_REGIONS=$(KANUN_SEQ_DIR)/pin_corridors.tcl $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
 
 # ---------------------------------------------------------------- final and GDS
 # config.mk serves synthesis and names neither the partition's LEF nor its
@@ -58,7 +69,7 @@ TILE_SEQ_GDS        := $(BUILD_ROOT)/tile_seq/6_final.gds
 
 kanun_seq-final: kanun_seq-eco
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.spef -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
-	  -i "$(KANUN_SEQ_BUILD)/5_eco2.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
+	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
 	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/final.tcl)

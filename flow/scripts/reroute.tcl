@@ -36,13 +36,24 @@ if {[llength $nets] == 0} {
 }
 
 # ---------------------------------------------------------------- route
+# The partition sets these in its settings, the top in its global-route
+# stage, whose values are repeated here.
 if {![info exists clock_routing_layer]} {
-  error "reroute: the level's settings give no routing layers"
+  set clock_routing_layer M4
+  set layer_adjustment    {M2 0.50 M3 0.15 M4 0.30 M5 0.10}
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info exists ::env(ROUTE_REGIONS)]} {
+  source $::env(ROUTE_REGIONS)
+}
+
+# Without a fresh global route the incremental one does not see the routed
+# nets' usage, and its new guides ran the top's shorted nets through the
+# full pin field: 380 markers after the first pass of the detailed router.
+global_route -allow_congestion -congestion_report_file $build_dir/reports/${target_db}_congestion_start.rpt
 global_route -start_incremental -allow_congestion
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {

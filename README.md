@@ -32,11 +32,13 @@ miss stands in `signoff/pending` with its figure. The RTL is frozen at
 commit 2a05b80. Stepping B is a patch set in `eco/` that make applies to
 copies under `build/stepb/`.
 
-The top's figures come from run top-e10, made in the build folder by the
-flow of this commit from its floorplan on the views of partition run
-tile-e10 (records `runs/kanun_seq-r9.rst`, sign-off rows in
-`runs/signoff.csv`). The partition's figures come from run tile-e10,
-made by the flow of commit 2c5972a, whose databases are the build's.
+The top's figures come from run top-c11, made in the build folder by the
+flow of this commit: run top-e10's floorplan, placement, route and two
+ECO rounds on the views of partition run tile-e10, then a reroute of the
+nets at the last router markers (records `runs/kanun_seq-r9.rst` and
+`runs/kanun_seq-c10.rst`, sign-off rows in `runs/signoff.csv`). The
+partition's figures come from run tile-e10, made by the flow of commit
+2c5972a, whose databases are the build's.
 
 - `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
   in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
@@ -44,29 +46,30 @@ made by the flow of commit 2c5972a, whose databases are the build's.
   simulation and IR (0.414%). Open: electrical, 34 pins over the slew
   limit (503 ps) on nine nets whose buffers the ECO rounds sized without
   wire. The own checks on the final database pass.
-- `kanun_seq`, run top-e10, two ECO rounds on routed run top-r9: SIGNOFF
-  FAIL. Slack passes in both modes at every corner (setup +6.9 ps SS,
-  hold +9.4 ps FF, the shift hold from `scan_en` included), as do
-  electrical, clocks (clock-pin slew and port skew), IR (VDD 1.29%, VSS
-  1.84% against 2.4%), structure, crossings, macros, equivalence,
-  gate-level simulation, coverage and mutants. Open: 3 shorts on M7 and
-  one V6 cut spacing marker between top nets over the tile pins at the
-  south-east corner of `u_tile2`, which routing, LVS and DRC report, and
-  the partition's open run.
-- Flat timing of run top-e10 passes in both modes at SS, TT and FF (setup
-  +6.9 ps SS, hold +9.8 ps FF), and the IR sum passes (VDD 1.707%, VSS
+- `kanun_seq`, run top-c11: SIGNOFF OPEN, 25 checks pass. Slack passes in
+  both modes at every corner (setup +6.6 ps SS, hold +9.0 ps FF), as do
+  electrical, clocks (clock-pin slew 54.2 ps, port skew 51.4 ps), IR
+  (VDD 1.293%, VSS 1.838% against 2.4%), structure, crossings, macros,
+  equivalence, gate-level simulation, coverage and mutants. Open: one
+  short on M7 and one V6 cut spacing marker between top nets over the
+  tile pins at the south-east corner of `u_tile2`, where the M7 tracks of
+  the partition's port nets run full (routing, LVS, DRC), and the
+  partition's open run (levels).
+- Flat timing of run top-c11 passes in both modes at SS, TT and FF (setup
+  +6.6 ps SS, hold +7.9 ps FF), and the IR sum passes (VDD 1.707%, VSS
   2.192% against 3%). The top's own checks (27) and the scan shift
   simulation of all 22 chains pass on the final databases of tile-e10
-  and top-e10.
+  and top-c11.
 - Stepping B, run tile-b3 on tile-e10: 23 logic cells added, none moved,
   10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
   equivalence against the resynthesized netlist and against the patched
   RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
-  partition's slew pins. The stepping B top (run top-e10's database with
-  the stepping B partition's views) gave SIGNOFF FAIL with 22 checks
+  partition's slew pins. The stepping B top (run top-c11's database with
+  the stepping B partition's views) gave SIGNOFF OPEN with 24 checks
   passing and the base top's misses; its frozen check still refuses a
   start that equals the final layout (signoff 1.6d), which stands as a
-  'tool:' row with a byte comparison in its place.
+  'tool:' row, and `make kanun_seq_b-frozen` compares the two databases
+  byte for byte in its place (they are identical).
 
 The partition flow of this commit differs from the one that made run
 tile-e10: its ECO rounds put one buffer at the centre of the loads of a
@@ -76,22 +79,23 @@ with no router marker and 3 pins over the slew limit at 419 ps (2 at
 differs from tile-e10's, so the top was not rebuilt on it in this build,
 and a clean build would give tile-e14 and a top placed on its views.
 
-`make signoff` from a clean checkout and `make handoff` were not run in
-this build (the top's hand-off views were written once, for one corner,
-as a trial of the script). CI (`.ci/run`) passed on a fresh clone of
-commit c4754b9 with an empty home.
+`make handoff` was run in this build and wrote the views of both
+revisions from the databases above (base: tile-e10 and top-c11; stepping
+B: tile-b3 and the top of top-c11 on its views). `make signoff` from a
+clean checkout was not run, so release 1.0 is not made. CI (`.ci/run`)
+passed on a fresh clone of commit c4754b9 with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.9 ps; flat +6.9 ps | tile-e10, top-e10 |
-| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.4 ps, shift met at every corner; flat +9.8 ps | tile-e10, top-e10 |
-| Port registers within 5% of the period of the mean | partition 59.6 ps; top 51.5 ps (func, SS) | tile-e10, top-e10 |
-| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 54.2 ps | tile-e10, top-e10 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% | tile-e10, top-e10 |
-| DRC and LVS | partition clean; top 1 V6 marker, 3 shorts | tile-e10, top-e10 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.6 ps; flat +6.6 ps | tile-e10, top-c11 |
+| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.0 ps, shift met at every corner; flat +7.9 ps | tile-e10, top-c11 |
+| Port registers within 5% of the period of the mean | partition 59.6 ps; top 51.4 ps (func, SS) | tile-e10, top-c11 |
+| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 54.2 ps | tile-e10, top-c11 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% | tile-e10, top-c11 |
+| DRC and LVS | partition clean; top 1 V6 marker, 1 short | tile-e10, top-c11 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
 | Partition utilization 52% | 53.4% placed, 56.6% routed | tile-p4, tile-e10 |
@@ -99,12 +103,12 @@ results, with the run that gave each figure.
 | Channels between partitions at most 12 um | 11.136 um | top-p5 |
 | Copies at least 5 um apart | sequencers 6.0 um, dispatchers 6.2 um | tile-p4, top-p5 |
 | Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,585 routed | tile-e10 |
-| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,136 routed | top-e10 |
+| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,136 routed | top-c11 |
 | Stepping B: at most 300 cells added or moved | 23 added, 0 moved | tile-b3 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
-| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-e10 |
+| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-c11 |
 
 The partition is smaller than planned: at the planned window depth of 8 it
 synthesized to 11,483 cells, and the largest legal depth, 12, was chosen.
