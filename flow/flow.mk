@@ -89,8 +89,12 @@ tile_seq-route: tile_seq-grt
 # changed 3,123 nets and the reroute did not converge (run tile-e9), and
 # repeater chains (ECO_LONG_NET_SEGMENT) left 16 shorts across a tag macro
 # (run tile-e13), so the partition sets neither. The nets that the last
-# round leaves with markers are routed once more from new guides.
-TILE_SEQ_ECO_ENV :=
+# round leaves with markers are routed once more from new guides. A long net
+# whose straight line crosses the macro row gets its buffer half way along
+# the L-shaped path around the row (ECO_LONG_NET_MIDWAY, the least distance
+# in um), since a buffer at a single load left the west port nets at 419 ps
+# (run tile-e14).
+TILE_SEQ_ECO_ENV := ECO_LONG_NET_MIDWAY=60
 
 tile_seq-eco: tile_seq-route
 	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))

@@ -70,6 +70,7 @@ top-e10     kanun_seq  ECO          +6.9           0         +9.4      0        
 top-c10     kanun_seq  reroute      +6.6           0         +10.1     0           2      69,984
 top-c11     kanun_seq  reroute      +6.6           0         +9.0      0           2      69,984
 top-c12     kanun_seq  reroute      +6.6           0         +10.1     0           21     69,984
+tile-e16    tile_seq   ECO          +39.4          0         +11.1     0           0      11,484
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -97,4 +98,5 @@ Record                     Runs
 ``kanun_seq-r9.rst``       top-t9 to top-e10: tile pin slots, SRAM straps, ECO rounds, sign-off
 ``tile_seq-e14.rst``       tile-e14, tile-e15: a fourth ECO round on the partition
 ``kanun_seq-c10.rst``      top-c10 to top-c12: reroute at u_tile2's pin corner
+``tile_seq-e16.rst``       tile-e16, tile-e17: long-net buffers around the macro row
 =========================  ===================================================

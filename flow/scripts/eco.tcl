@@ -147,6 +147,13 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
 # gets none at itself. On the partition's full channels beside the data
 # macros such chains detoured on M2 and M3 and one round left 16 shorts
 # (run tile-e13), so the partition sets none.
+# Where a level sets a least distance (ECO_LONG_NET_MIDWAY), a group further
+# than that whose straight line crosses a macro gets a buffer half way along
+# the L-shaped path around the macros, and a single load gets none at itself.
+# A buffer at a single load leaves the whole path to one wire: each round of
+# run tile-e14 stacked one more at the inverter before the command buffer,
+# and the wire from the west port buffer (net1321, 117 um apart) was routed
+# over 234 um through the copies' strips, 419 ps at SS.
 set long_net_buffer    BUFx12f_ASAP7_75t_SL
 set long_net_span      30.0          ;# um, spread of loads that is split
 set long_net_reach     10.0          ;# um from the driver to a load group
@@ -171,8 +178,109 @@ proc centre_of {loads} {
   return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# ---------------------------------------------------------------- paths around macros
+# A path is a list of corners in um, x y x y and so on
+proc way_length {way} {
+  set length 0.0
+  foreach {x0 y0} [lrange $way 0 end-2] {x1 y1} [lrange $way 2 end] {
+    set length [expr {$length + hypot($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
+
+proc point_on {way fraction} {
+  if {[llength $way] == 4} {
+    lassign $way x0 y0 x1 y1
+    return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+  }
+  set left [expr {$fraction * [way_length $way]}]
+  foreach {x0 y0} [lrange $way 0 end-2] {x1 y1} [lrange $way 2 end] {
+    set leg [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {$leg > 0.0 && $left <= $leg} {
+      set t [expr {$left / $leg}]
+      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    set left [expr {$left - $leg}]
+  }
+  return [lrange $way end-1 end]
+}
+
+proc inside {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crosses {boxes way} {
+  set steps [expr {max(1, int(ceil([way_length $way] / 0.5)))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    if {[inside $boxes {*}[point_on $way [expr {double($step) / $steps}]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Of the two L-shaped paths, the first that keeps clear of every macro
+proc way_around {boxes from_x from_y x y} {
+  if {![crosses $boxes [list $from_x $from_y $x $y]]} {
+    return ""
+  }
+  foreach way [list [list $from_x $from_y $x $from_y $x $y] [list $from_x $from_y $from_x $y $x $y]] {
+    if {![crosses $boxes $way]} {
+      return $way
+    }
+  }
+  return ""
+}
+
+# The buffer slides from the middle of the path out of the fences, so that
+# neither copy nor a checker takes in a cell of a passing net.
+proc midway {way boxes} {
+  set length [way_length $way]
+  for {set offset 0.0} {$offset < $length / 2.0} {set offset [expr {$offset + 1.0}]} {
+    foreach fraction [list [expr {0.5 + $offset / $length}] [expr {0.5 - $offset / $length}]] {
+      if {![inside $boxes {*}[point_on $way $fraction]]} {
+        return $fraction
+      }
+    }
+  }
+  return ""
+}
+
+proc box_um {box margin} {
+  global dbu
+  list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
+    [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]
+}
+
+# A path along a macro's edge is taken as clear, since the rows below the
+# data macros carry their horizontal wires on M2.
+if {[info exists ::env(ECO_LONG_NET_MIDWAY)]} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [box_um [$inst getBBox] 0.0]
+    }
+  }
+  set fence_boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL" && [$region getRegionType] eq "EXCLUSIVE"} {
+      foreach box [$region getBoundaries] {
+        lappend fence_boxes [box_um $box 0.0]
+      }
+    }
+  }
+}
+
 set long_nets 0
 set group_buffers 0
+set midway_buffers 0
 foreach net_name $violators {
   set net [get_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -224,11 +332,26 @@ foreach net_name $violators {
       lappend stops 1.0
     }
 
+    set way [list $from_x $from_y $x $y]
+    if {[info exists ::env(ECO_LONG_NET_MIDWAY)] && $reach > $::env(ECO_LONG_NET_MIDWAY)} {
+      set around [way_around $macro_boxes $from_x $from_y $x $y]
+      if {$around ne ""} {
+        set middle [midway $around [concat $macro_boxes $fence_boxes]]
+      }
+      if {$around ne "" && $middle ne ""} {
+        set way $around
+        if {[llength $group] == 1} {
+          set stops [lsearch -all -inline -exact -not $stops 1.0]
+        }
+        set stops [lsort -real -decreasing [concat $stops $middle]]
+        incr midway_buffers
+      }
+    }
+
     # Each stop's buffer drives the one beyond it, from the loads back
     set pins [lmap load $group {lindex $load 0}]
     foreach stop $stops {
-      set stop_x [expr {$from_x + $stop * ($x - $from_x)}]
-      set stop_y [expr {$from_y + $stop * ($y - $from_y)}]
+      lassign [point_on $way $stop] stop_x stop_y
       insert_buffer -buffer_cell $long_net_buffer -load_pins $pins -location [list $stop_x $stop_y] \
         -buffer_name eco_long_$group_buffers -net_name eco_long_net_$group_buffers
       set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
@@ -250,6 +373,9 @@ foreach net_name $violators {
   incr long_nets
 }
 puts "eco: $long_nets nets over the slew limit, $group_buffers buffers at their loads"
+if {[info exists ::env(ECO_LONG_NET_MIDWAY)]} {
+  puts "eco: $midway_buffers of them half way around the macros"
+}
 
 # The new nets are timed without wire, so a buffer could be left driving a
 # long net that the router then makes slow. Where a level sets it, a length

@@ -72,18 +72,19 @@ partition's figures come from run tile-e10, made by the flow of commit
   byte for byte in its place (they are identical).
 
 The partition flow of this commit differs from the one that made run
-tile-e10: its ECO rounds put one buffer at the centre of the loads of a
-slow net, in four rounds. In an analysis build it gave run tile-e14,
-with no router marker and 3 pins over the slew limit at 419 ps (2 at
-426.5 ps with repeaters in the last round, run tile-e15). Its abstract
-differs from tile-e10's, so the top was not rebuilt on it in this build,
-and a clean build would give tile-e14 and a top placed on its views.
+tile-e10. Its ECO rounds buffer a long net half way along the path
+around the macro row. In an analysis build on four threads this gave run
+tile-e16 with SIGNOFF PASS (28 checks, worst slew 311.5 ps against 320 ps,
+record `runs/tile_seq-e16.rst`). The same flow on eight threads (run
+tile-e17) reached its views, but its sign-off was not run, and the top
+was not rebuilt on it. A clean build gives that partition and a top
+placed on its views, not the figures of record.
 
 `make handoff` was run in this build and wrote the views of both
 revisions from the databases above (base: tile-e10 and top-c11; stepping
 B: tile-b3 and the top of top-c11 on its views). `make signoff` from a
 clean checkout was not run, so release 1.0 is not made. CI (`.ci/run`)
-passed on a fresh clone of commit c4754b9 with an empty home.
+passed on a fresh clone of commit 3f575d0 with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
