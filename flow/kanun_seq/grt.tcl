@@ -113,6 +113,16 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ---------------------------------------------------------------- pin corridors
+# Half of M7 in the east 7 um of each partition's pin corner sends part of
+# the port nets further west before they turn south. The corridor reaches
+# 0.3 um west of the pin field, and overflow in it is tolerated as in the
+# field.
+source $flow_dir/kanun_seq/pin_corridors.tcl
+foreach region $pin_corridor_regions {
+  lappend pin_fields [lmap value $region {expr {round($value * $dbu)}}]
+}
+
 # ---------------------------------------------------------------- design repair
 # On placement estimates, ahead of the route. On global-route parasitics
 # repair_design reroutes each net it changes, and in the partition the maze

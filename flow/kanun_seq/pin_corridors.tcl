@@ -16,6 +16,7 @@ set corridor_block [ord::get_db_block]
 set corridor_dbu   [$corridor_block getDbUnitsPerMicron]
 set corridor_x1    [expr {[[$corridor_block getDieArea] xMax] / double($corridor_dbu)}]
 set corridors      0
+set pin_corridor_regions {}
 foreach inst [$corridor_block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -37,6 +38,7 @@ foreach inst [$corridor_block getInsts] {
   set region [list [expr {$corridor_x1 - $corridor_width}] [expr {$inst_y0 - 2.0}] \
     $corridor_x1 [expr {$field_y1 + 1.0}]]
   set_global_routing_region_adjustment $region -layer M7 -adjustment $corridor_adjustment
+  lappend pin_corridor_regions $region
   puts [format "pin corridor of %s: M7 at %.0f%% in %.2f %.2f %.2f %.2f um" [$inst getName] \
     [expr {100.0 * (1.0 - $corridor_adjustment)}] {*}$region]
   incr corridors

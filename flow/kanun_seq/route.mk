@@ -19,7 +19,7 @@ kanun_seq-cts: kanun_seq-place
 kanun_seq-grt: kanun_seq-cts
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_grt.odb -l $(KANUN_SEQ_BUILD)/logs/5_grt.log \
 	  -i "$(KANUN_SEQ_BUILD)/5_cts.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/grt.tcl \
-	      $(KANUN_SEQ_REPAIR_INPUTS)" -- \
+	      $(KANUN_SEQ_DIR)/pin_corridors.tcl $(KANUN_SEQ_REPAIR_INPUTS)" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/grt.tcl)
 
