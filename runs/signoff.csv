@@ -34,18 +34,18 @@ kanun_seq_b,wire_length_um,388986
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21
-tile_seq,cell_area_um2,2638.57
+tile_seq,cell_area_um2,2651.97
 tile_seq,core_area_um2,11483.8
 tile_seq,die_area_um2,12011.1
 tile_seq,excepted_endpoints,0
 tile_seq,exceptions,1
-tile_seq,hold_slack_ns,0.010293
+tile_seq,hold_slack_ns,0.012507
 tile_seq,period_ns,1.25
-tile_seq,power_mw,32.1728
-tile_seq,setup_slack_ns,0.039786
+tile_seq,power_mw,32.1832
+tile_seq,setup_slack_ns,0.039387
 tile_seq,synth_cells,13871
 tile_seq,timed_endpoints,16043
-tile_seq,wire_length_um,216806
+tile_seq,wire_length_um,215120
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21

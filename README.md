@@ -27,83 +27,86 @@ fences.*
 
 ## Status
 
-The design is not signed off. No level gives SIGNOFF PASS yet, and every
-miss stands in `signoff/pending` with its figure. The RTL is frozen at
-commit 2a05b80. Stepping B is a patch set in `eco/` that make applies to
-copies under `build/stepb/`.
+The design is not signed off. The partition `tile_seq` gives SIGNOFF
+PASS (run tile-f1); the top does not yet, and every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 2a05b80.
+Stepping B is a patch set in `eco/` that make applies to copies under
+`build/stepb/`.
 
-The top's figures come from run top-c11, made in the build folder by the
-flow of this commit: run top-e10's floorplan, placement, route and two
-ECO rounds on the views of partition run tile-e10, then a reroute of the
-nets at the last router markers (records `runs/kanun_seq-r9.rst` and
-`runs/kanun_seq-c10.rst`, sign-off rows in `runs/signoff.csv`). The
-partition's figures come from run tile-e10, made by the flow of commit
-2c5972a, whose databases are the build's.
+The build folder of this machine started empty (record
+`runs/build-f1.rst`). The partition, run tile-f1, was built in it from
+scratch by the flow of commit a1354ca, which the later commits leave
+unchanged for the partition. The top is being rebuilt on tile-f1's views
+as run top-f1. The top's figures below still come from run top-c11 of an
+earlier build folder that this machine does not hold: run top-e10's
+floorplan, placement, route and two ECO rounds on the views of partition
+run tile-e10, then a reroute of the nets at the last router markers
+(records `runs/kanun_seq-r9.rst` and `runs/kanun_seq-c10.rst`).
 
-- `tile_seq`, run tile-e10: SIGNOFF OPEN, 27 checks pass, among them slack
-  in both modes at every corner (setup +39.8 ps SS, hold +10.3 ps FF),
-  clocks (port skew 59.6 ps), routing, DRC, LVS, equivalence, gate-level
-  simulation and IR (0.414%). Open: electrical, 34 pins over the slew
-  limit (503 ps) on nine nets whose buffers the ECO rounds sized without
-  wire. The own checks on the final database pass.
-- `kanun_seq`, run top-c11: SIGNOFF OPEN, 25 checks pass. Slack passes in
-  both modes at every corner (setup +6.6 ps SS, hold +9.0 ps FF), as do
-  electrical, clocks (clock-pin slew 54.2 ps, port skew 51.4 ps), IR
-  (VDD 1.293%, VSS 1.838% against 2.4%), structure, crossings, macros,
-  equivalence, gate-level simulation, coverage and mutants. Open: one
-  short on M7 and one V6 cut spacing marker between top nets over the
-  tile pins at the south-east corner of `u_tile2`, where the M7 tracks of
-  the partition's port nets run full (routing, LVS, DRC), and the
-  partition's open run (levels).
+- `tile_seq`, run tile-f1: SIGNOFF PASS, 28 checks pass: slack in both
+  modes at every corner (setup +39.4 ps SS, hold +12.5 ps FF),
+  electrical (worst slew 311.5 ps against 320 ps), clocks (port skew
+  59.7 ps, clock-pin slew 40.2 ps), routing, DRC, LVS, equivalence,
+  gate-level simulation and IR (0.415%). Its ECO rounds buffer each long
+  net half way along its path around the macro row, which cleared the
+  34 slew pins of run tile-e10 (record `runs/tile_seq-e16.rst`). The own
+  checks on the final database pass.
+- `kanun_seq`, run top-c11 (on tile-e10): SIGNOFF OPEN, 25 checks pass.
+  Slack passes in both modes at every corner (setup +6.6 ps SS, hold
+  +9.0 ps FF), as do electrical, clocks (clock-pin slew 54.2 ps, port
+  skew 51.4 ps), IR (VDD 1.293%, VSS 1.838% against 2.4%), structure,
+  crossings, macros, equivalence, gate-level simulation, coverage and
+  mutants. Open: one short on M7 and one V6 cut spacing marker between
+  top nets over the tile pins at the south-east corner of `u_tile2`,
+  where the M7 tracks of the partition's port nets run full (routing,
+  LVS, DRC), and levels, since it stands on the open run tile-e10. The
+  global route of the top now halves M7 in the east 7 um of each pin
+  corner, so that part of the port nets turn south further west; run
+  top-f1 is the first with it.
 - Flat timing of run top-c11 passes in both modes at SS, TT and FF (setup
   +6.6 ps SS, hold +7.9 ps FF), and the IR sum passes (VDD 1.707%, VSS
   2.192% against 3%). The top's own checks (27) and the scan shift
-  simulation of all 22 chains pass on the final databases of tile-e10
+  simulation of all 22 chains passed on the final databases of tile-e10
   and top-c11.
-- Stepping B, run tile-b3 on tile-e10: 23 logic cells added, none moved,
-  10 resized; frozen, goals, slack (setup +39.3 ps SS, hold +9.0 ps FF),
-  equivalence against the resynthesized netlist and against the patched
-  RTL, bench, gate-level simulation, DRC and LVS pass. Open: the base
-  partition's slew pins. The stepping B top (run top-c11's database with
-  the stepping B partition's views) gave SIGNOFF OPEN with 24 checks
-  passing and the base top's misses; its frozen check still refuses a
-  start that equals the final layout (signoff 1.6d), which stands as a
-  'tool:' row, and `make kanun_seq_b-frozen` compares the two databases
-  byte for byte in its place (they are identical).
+- Stepping B, run tile-b3 on tile-e10 (earlier build folder): 23 logic
+  cells added, none moved, 10 resized; frozen, goals, slack (setup
+  +39.3 ps SS, hold +9.0 ps FF), equivalence against the resynthesized
+  netlist and against the patched RTL, bench, gate-level simulation, DRC
+  and LVS pass. Open: the base partition's slew pins. The stepping B
+  top (run top-c11's database with the stepping B partition's views)
+  gave SIGNOFF OPEN with 24 checks passing and the base top's misses;
+  its frozen check refuses a start that equals the final layout
+  (signoff 1.6d), which stands as a 'tool:' row, and `make
+  kanun_seq_b-frozen` compares the two databases byte for byte in its
+  place (they are identical). In this build, the stepping B ECO on
+  tile-f1 (run tile-b4) added 19 logic cells and moved none in its patch
+  stage; its timing round and sign-off had not finished at this commit.
 
-The partition flow of this commit differs from the one that made run
-tile-e10. Its ECO rounds buffer a long net half way along the path
-around the macro row. In an analysis build on four threads this gave run
-tile-e16 with SIGNOFF PASS (28 checks, worst slew 311.5 ps against 320 ps,
-record `runs/tile_seq-e16.rst`). The same flow on eight threads (run
-tile-e17) reached its views, but its sign-off was not run, and the top
-was not rebuilt on it. A clean build gives that partition and a top
-placed on its views, not the figures of record.
-
-`make handoff` was run in this build and wrote the views of both
-revisions from the databases above (base: tile-e10 and top-c11; stepping
-B: tile-b3 and the top of top-c11 on its views). `make signoff` from a
-clean checkout was not run, so release 1.0 is not made. CI (`.ci/run`)
-passed on a fresh clone of commit 3f575d0 with an empty home.
+`make handoff` wrote the views of both revisions in the earlier build
+folder (base: tile-e10 and top-c11; stepping B: tile-b3 and the top of
+top-c11 on its views); they were not made again in this one. `make
+signoff` has not yet run through from an empty build folder, so release
+1.0 is not made. CI (`.ci/run`) passed on a fresh clone of commit
+a1354ca with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.8 ps; top +6.6 ps; flat +6.6 ps | tile-e10, top-c11 |
-| Hold at FF, 10 ps uncertainty | partition +10.3 ps (shift +10.3 ps); top +9.0 ps, shift met at every corner; flat +7.9 ps | tile-e10, top-c11 |
-| Port registers within 5% of the period of the mean | partition 59.6 ps; top 51.4 ps (func, SS) | tile-e10, top-c11 |
-| Clock-pin slew at TT at most 60 ps | partition 40.0 ps; top 54.2 ps | tile-e10, top-c11 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.414%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% | tile-e10, top-c11 |
-| DRC and LVS | partition clean; top 1 V6 marker, 1 short | tile-e10, top-c11 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.4 ps; top +6.6 ps; flat +6.6 ps | tile-f1, top-c11 |
+| Hold at FF, 10 ps uncertainty | partition +12.5 ps (shift +12.5 ps); top +9.0 ps, shift met at every corner; flat +7.9 ps | tile-f1, top-c11 |
+| Port registers within 5% of the period of the mean | partition 59.7 ps; top 51.4 ps (func, SS) | tile-f1, top-c11 |
+| Clock-pin slew at TT at most 60 ps | partition 40.2 ps; top 54.2 ps | tile-f1, top-c11 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.415%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% (partition tile-e10) | tile-f1, top-c11 |
+| DRC and LVS | partition clean; top 1 V6 marker, 1 short | tile-f1, top-c11 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
-| Partition utilization 52% | 53.4% placed, 56.6% routed | tile-p4, tile-e10 |
-| Partition 1.6:1 | core 84.73 x 135.54 um (1.60) | tile-e10 |
+| Partition utilization 52% | 53.4% placed, 56.75% routed | tile-p4, tile-f1 |
+| Partition 1.6:1 | core 84.73 x 135.54 um (1.60) | tile-f1 |
 | Channels between partitions at most 12 um | 11.136 um | top-p5 |
 | Copies at least 5 um apart | sequencers 6.0 um, dispatchers 6.2 um | tile-p4, top-p5 |
-| Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,585 routed | tile-e10 |
+| Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,588 routed | tile-f1 |
 | Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,136 routed | top-c11 |
 | Stepping B: at most 300 cells added or moved | 23 added, 0 moved | tile-b3 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
