@@ -87,7 +87,7 @@ folder (base: tile-e10 and top-c11; stepping B: tile-b3 and the top of
 top-c11 on its views); they were not made again in this one. `make
 signoff` has not yet run through from an empty build folder, so release
 1.0 is not made. CI (`.ci/run`) passed on a fresh clone of commit
-a1354ca with an empty home.
+5cac6e7 with an empty home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
