@@ -99,10 +99,33 @@ Overflow elsewhere     0           0
 The fast hold figure is that of the stage's own estimate on global-route
 parasitics, which the ECO rounds repair on the routed extraction.
 
-4 Not done in this build yet
+4 Top, run top-f1, detailed route
+=================================
+
+Detailed routing took 6,030 s on eight threads and ended after eight
+iterations with no marker. Run top-r9, made by the same stages without the
+corridors on partition run tile-e10's views, needed 64 iterations and 3 h 53 min and left 11 markers, all
+over the tile pins at the south-east corner of ``u_tile2``.
+
+=====================  ==========  ==========
+Figure                 top-r9      top-f1
+=====================  ==========  ==========
+Markers, iteration 0   not recorded    7,677
+Markers, iteration 1   not recorded    1,034
+Iterations             64          8
+Markers at the end     11          0
+Time                   3 h 53 min  1 h 40 min
+M7 wire                not recorded    94,128 um
+=====================  ==========  ==========
+
+The route stage writes no timing report. Timing of the routed top comes
+from the first ECO round's extraction, which had not finished when this
+record was written.
+
+5 Not done in this build yet
 ============================
 
-Stepping B's partition, the top's detailed route and ECO rounds, flat
-timing, the IR sum, the scan shift simulation on the final databases,
-the stepping B top and the hand-off views had not finished when this
-record was written.
+Stepping B's partition, the top's ECO rounds, reroute and final stage,
+flat timing, the IR sum, the scan shift simulation on the final
+databases, the stepping B top and the hand-off views had not finished
+when this record was written.

@@ -73,6 +73,7 @@ top-c12     kanun_seq  reroute      +6.6           0         +10.1     0        
 tile-e16    tile_seq   ECO          +39.4          0         +11.1     0           0      11,484
 tile-f1     tile_seq   ECO          +39.4          0         +12.5     0           0      11,484
 top-f1      kanun_seq  global rt    +8.1           0         +4.4      0           n/a    69,984
+top-f1      kanun_seq  routed       not timed      n/a       n/a       0           0      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

@@ -61,8 +61,10 @@ run tile-e10, then a reroute of the nets at the last router markers
   where the M7 tracks of the partition's port nets run full (routing,
   LVS, DRC), and levels, since it stands on the open run tile-e10. The
   global route of the top now halves M7 in the east 7 um of each pin
-  corner, so that part of the port nets turn south further west; run
-  top-f1 is the first with it.
+  corner, so that part of the port nets turn south further west. Run
+  top-f1, the first with it, routed with no marker in eight iterations
+  (1 h 40 min), where run top-r9 left 11 after 64; its ECO rounds and
+  sign-off had not run at this commit.
 - Flat timing of run top-c11 passes in both modes at SS, TT and FF (setup
   +6.6 ps SS, hold +7.9 ps FF), and the IR sum passes (VDD 1.707%, VSS
   2.192% against 3%). The top's own checks (27) and the scan shift
