@@ -107,16 +107,16 @@ iterations with no marker. Run top-r9, made by the same stages without the
 corridors on partition run tile-e10's views, needed 64 iterations and 3 h 53 min and left 11 markers, all
 over the tile pins at the south-east corner of ``u_tile2``.
 
-=====================  ==========  ==========
-Figure                 top-r9      top-f1
-=====================  ==========  ==========
-Markers, iteration 0   not recorded    7,677
-Markers, iteration 1   not recorded    1,034
-Iterations             64          8
-Markers at the end     11          0
-Time                   3 h 53 min  1 h 40 min
-M7 wire                not recorded    94,128 um
-=====================  ==========  ==========
+=====================  ============  ============
+Figure                 top-r9        top-f1
+=====================  ============  ============
+Markers, iteration 0   not recorded  7,677
+Markers, iteration 1   not recorded  1,034
+Iterations             64            8
+Markers at the end     11            0
+Time                   3 h 53 min    1 h 40 min
+M7 wire                not recorded  94,128 um
+=====================  ============  ============
 
 The route stage writes no timing report. Timing of the routed top comes
 from the first ECO round's extraction, which had not finished when this
