@@ -105,8 +105,8 @@ parasitics, which the ECO rounds repair on the routed extraction.
 Detailed routing took 6,030 s on eight threads and ended after eight
 iterations with no marker. Run top-r9, made by the same stages without
 the corridors on partition run tile-e10's views, needed 64 iterations
-and 3 h 53 min and left 11 markers, all over the tile pins at the south-
-east corner of ``u_tile2``.
+and 3 h 53 min and left 11 markers, all over the tile pins at the
+south-east corner of ``u_tile2``.
 
 =====================  ============  ============
 Figure                 top-r9        top-f1
