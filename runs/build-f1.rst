@@ -123,10 +123,32 @@ The route stage writes no timing report. Timing of the routed top comes
 from the first ECO round's extraction, which had not finished when this
 record was written.
 
-5 Not done in this build yet
+5 Stepping B, run tile-b4
+=========================
+
+The stepping B ECO on run tile-f1 (``make tile_seq_b-views``, four
+threads) wrote its database, GDS and views and then failed in its
+abstract check:
+
+.. code-block:: text
+
+   cells added       99   logic    20   fill    79
+   cells moved        0   logic     0   fill     0
+   cells removed     37   logic     1   fill    36
+   cells resized     14   logic    14   fill     0
+   threshold swaps   15 (among the resized cells)
+   FAIL obstruction (0.0, 0.373, 86.861, 137.525) on LVTN is outside the base abstract's
+
+The patch stage took 3,607 s and the timing round about two hours.
+The LVTN obstruction comes with cells of a threshold flavour that the
+base partition's final database does not hold, most likely from the
+final stage's swaps. It is an implant layer, not a routing layer, but
+the check compares every layer, and whether it should was not decided.
+The stepping B sign-off was not run.
+
+6 Not done in this build yet
 ============================
 
-Stepping B's partition, the top's ECO rounds, reroute and final stage,
-flat timing, the IR sum, the scan shift simulation on the final
-databases, the stepping B top and the hand-off views had not finished
-when this record was written.
+The top's ECO rounds, reroute and final stage, flat timing, the IR sum,
+the scan shift simulation on the final databases, the stepping B top
+and the hand-off views had not finished when this record was written.

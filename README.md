@@ -81,8 +81,11 @@ run tile-e10, then a reroute of the nets at the last router markers
   (signoff 1.6d), which stands as a 'tool:' row, and `make
   kanun_seq_b-frozen` compares the two databases byte for byte in its
   place (they are identical). In this build, the stepping B ECO on
-  tile-f1 (run tile-b4) added 19 logic cells and moved none in its patch
-  stage; its timing round and sign-off had not finished at this commit.
+  tile-f1 (run tile-b4) added 20 logic cells, moved none and resized 14
+  (15 threshold swaps). Its abstract then carries an LVTN obstruction
+  that the base abstract lacks, so the abstract check of `make
+  tile_seq_b-views` fails, and its sign-off was not run (pending row
+  `tile_seq_b-views`).
 
 `make handoff` wrote the views of both revisions in the earlier build
 folder (base: tile-e10 and top-c11; stepping B: tile-b3 and the top of
