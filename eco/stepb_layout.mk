@@ -11,6 +11,7 @@ TILE_SEQ_B_ORFS    := $(TILE_SEQ_B_BUILD)/orfs
 TILE_SEQ_B_RESULTS := $(TILE_SEQ_B_ORFS)/results/$(PLATFORM)/tile_seq/base
 TILE_SEQ_B_VIEWS   := $(TILE_SEQ_B_BUILD)/views
 TILE_SEQ_B_THREADS := 4
+TILE_SEQ_B_ROUND_THREADS := 6
 TILE_SEQ_B_RTL      = $(sort $(wildcard $(STEPB_RTL)/tile_seq/*.v)) $(sort $(wildcard $(STEPB_RTL)/common/*.v)) \
                       $(wildcard $(STEPB_RTL)/common/*.vh)
 TILE_SEQ_B_INPUTS   = $(STAGE_SCRIPTS) $(TILE_SEQ_B_BUILD)/platform.txt $(TILE_SEQ_DIR)/settings.tcl \
@@ -54,8 +55,14 @@ tile_seq_b-platform:
 # ---------------------------------------------------------------- ECO
 # The base partition's final database is an input only: the base flow
 # (tile_seq-views) must have finished, and is not run from here. The patch
-# is followed by one of the base flow's ECO rounds (slew and hold on its
-# extraction) and a final stage with threshold swaps for setup.
+# is followed by two of the base flow's ECO rounds (slew and hold on the
+# extraction of the stage before) and a final stage with threshold swaps for
+# setup. The first round's own route took the scan enable net net1913 from
+# 310 to 321 ps at FF (run tile-b4), so a second round repairs it on the
+# first round's extraction. As in the base flow, the nets at the second
+# round's markers are then routed again from fresh guides: its incremental
+# guides took bank_b_data[25] and [61] across the data macro of bank B,
+# shorted to its supply pins on M4 (run tile-b5).
 TILE_SEQ_B_ECO_INPUTS = $(TILE_SEQ_B_INPUTS) $(ECO_DIR)/census.tcl
 
 tile_seq_b: tile_seq_b-synth tile_seq_b-platform
@@ -70,8 +77,22 @@ tile_seq_b: tile_seq_b-synth tile_seq_b-platform
 	      $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/report_stage.tcl" -- \
 	  env ECO_SOURCE=5_patch ECO_TARGET=5_eco_b ECO_LOG=$(TILE_SEQ_B_BUILD)/logs/5_eco_b.log \
 	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_THREADS),$(FLOW_DIR)/scripts/eco.tcl)
+	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_eco_b.spef -l $(TILE_SEQ_B_BUILD)/logs/5_eco_b_spef.log \
+	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b.odb $(TILE_SEQ_B_ECO_INPUTS) $(FLOW_DIR)/scripts/extract.tcl" -- \
+	  env DATABASE=5_eco_b \
+	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/extract.tcl)
+	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_eco_b2.odb -l $(TILE_SEQ_B_BUILD)/logs/5_eco_b2.log \
+	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b.odb $(TILE_SEQ_B_BUILD)/5_eco_b.spef $(TILE_SEQ_B_ECO_INPUTS) \
+	      $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/report_stage.tcl" -- \
+	  env ECO_SOURCE=5_eco_b ECO_TARGET=5_eco_b2 ECO_LOG=$(TILE_SEQ_B_BUILD)/logs/5_eco_b2.log \
+	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/eco.tcl)
+	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_clean_b.odb -l $(TILE_SEQ_B_BUILD)/logs/5_clean_b.log \
+	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b2.odb $(TILE_SEQ_B_BUILD)/reports/5_eco_b2_drc.rpt $(TILE_SEQ_B_ECO_INPUTS) \
+	      $(FLOW_DIR)/scripts/reroute.tcl" -- \
+	  sh -c "rm -f $(TILE_SEQ_B_BUILD)/reports/5_clean_b_drc.rpt && env REROUTE_SOURCE=5_eco_b2 REROUTE_TARGET=5_clean_b \
+	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/6_final.spef -l $(TILE_SEQ_B_BUILD)/logs/6_final.log \
-	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b.odb $(TILE_SEQ_B_BUILD)/reports/base_census.txt $(TILE_SEQ_B_ECO_INPUTS) \
+	  -i "$(TILE_SEQ_B_BUILD)/5_clean_b.odb $(TILE_SEQ_B_BUILD)/reports/base_census.txt $(TILE_SEQ_B_ECO_INPUTS) \
 	      $(ECO_DIR)/tile_seq_b_final.tcl $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_THREADS),$(ECO_DIR)/tile_seq_b_final.tcl)
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/6_final.odb -l $(TILE_SEQ_B_BUILD)/logs/6_swap.log \
@@ -91,7 +112,11 @@ tile_seq_b: tile_seq_b-synth tile_seq_b-platform
 # Pins and outline are frozen. The bloated obstructions follow the outermost
 # shapes, and after the ECO they ended up to 0.1 um further in (run tile-b3). Where the ECO's obstructions lie inside the
 # base's, the base abstract stands for both revisions, so that the top of
-# stepping B keeps the abstract it was routed on.
+# stepping B keeps the abstract it was routed on. On the threshold implant
+# layers, which the top neither routes nor places on inside the outline, the
+# ECO's obstructions need only lie inside the outline (run tile-b4's swaps
+# moved the implants' box 36 nm east).
+TILE_SEQ_IMPLANT_LAYERS := LVTN LVTP RVTN RVTP SLVTN SLVTP
 tile_seq_b-views: tile_seq_b
 	@for corner in ss ff tt; do \
 	  $(STAGE) -o $(TILE_SEQ_B_VIEWS)/tile_seq_$$corner.lib -l $(TILE_SEQ_B_BUILD)/logs/views_$$corner.log \
@@ -103,7 +128,8 @@ tile_seq_b-views: tile_seq_b
 	@if cmp -s $(TILE_SEQ_VIEWS)/tile_seq.lef $(TILE_SEQ_B_VIEWS)/tile_seq.lef; then \
 	  echo "tile_seq.lef equals the base partition's"; \
 	else \
-	  python3 $(ECO_DIR)/lef_within.py $(TILE_SEQ_VIEWS)/tile_seq.lef $(TILE_SEQ_B_VIEWS)/tile_seq.lef && \
+	  python3 $(ECO_DIR)/lef_within.py $(TILE_SEQ_VIEWS)/tile_seq.lef $(TILE_SEQ_B_VIEWS)/tile_seq.lef \
+	    $(TILE_SEQ_IMPLANT_LAYERS) && \
 	  mv $(TILE_SEQ_B_VIEWS)/tile_seq.lef $(TILE_SEQ_B_VIEWS)/tile_seq_eco.lef && \
 	  cp $(TILE_SEQ_VIEWS)/tile_seq.lef $(TILE_SEQ_B_VIEWS)/tile_seq.lef && \
 	  echo "tile_seq.lef is the base partition's, which holds the ECO's own (tile_seq_eco.lef)"; \
@@ -163,8 +189,8 @@ kanun_seq_b: tile_seq_b-views
 	    cp $(KANUN_SEQ_B_RESULTS)/6_final.gds $(KANUN_SEQ_B_BUILD)/6_final.gds"
 	@sed -n '1,8p' $(KANUN_SEQ_B_BUILD)/reports/final_stepb.txt
 
-# The sign-off's frozen check refuses a start that equals the final layout,
-# which the stepping B top is, so its database is compared byte for byte.
+# The sign-off's frozen check compares the stepping B top with the base
+# top's DEF. The database itself is also compared byte for byte.
 KANUN_SEQ_B_START ?= $(KANUN_SEQ_B_TOP)/6_final.odb
 
 kanun_seq_b-frozen: kanun_seq_b

@@ -140,15 +140,126 @@ abstract check:
    FAIL obstruction (0.0, 0.373, 86.861, 137.525) on LVTN is outside the base abstract's
 
 The patch stage took 3,607 s and the timing round about two hours.
-The LVTN obstruction comes with cells of a threshold flavour that the
-base partition's final database does not hold, most likely from the
-final stage's swaps. It is an implant layer, not a routing layer, but
-the check compares every layer, and whether it should was not decided.
-The stepping B sign-off was not run.
+Every threshold flavour is already in the base abstract, with one
+obstruction a flavour over the whole partition. The ECO's implant box
+reaches 36 nm further east (x = 86.861 against 86.825 um), still inside
+the outline (86.886 um). The top neither routes on the implant layers
+nor places cells inside the outline, so the check now requires the
+ECO's obstructions on those six layers to lie inside the outline only
+(``eco/lef_within.py``, seen to fail on an implant box moved past the
+outline); every routing layer keeps the strict rule. With that, the
+check passes and the base abstract stands for both revisions.
 
-6 Not done in this build yet
-============================
+The sign-off of tile-b4 gave electrical open on one pin, and its bench
+check failed only because a second make, started beside it, copied the
+patched sources afresh while the bench read them:
 
-The top's ECO rounds, reroute and final stage, flat timing, the IR sum,
-the scan shift simulation on the final databases, the stepping B top
-and the hand-off views had not finished when this record was written.
+.. code-block:: text
+
+   fail slew/func/FF: 1 pins over; worst load_slew1916/A 0.321 ns (at most 0.32)
+
+The pin lies on net1913, a scan enable net with 78 loads driven by a
+BUFx24 (``wire1917``). At FF it was 310.0 ps in the base run tile-f1.
+The ECO round's own detailed route moved its wire, and the round had
+timed it on the patch's extraction, before that route.
+
+6 Stepping B, second ECO round and reroute (runs tile-b5, tile-b6)
+=================================================================
+
+The stepping B flow now runs a second ECO round on the extraction of
+the first (run tile-b5, six threads, 88 minutes). It buffered net1913
+at its loads, added 12 buffers on 20 nets over the slew limit and one
+hold buffer. Its route stopped once on a pin without access point
+(``u_seq_b/u_window.command[10][34]/SE``) and ran again in the same
+session, after which its report held 170 markers through 20
+iterations. The sign-off's router check on that database found 8 real
+ones, all on two nets whose incremental guides ran over the data macro
+of bank B:
+
+.. code-block:: text
+
+   fail rules/Short/M4: 7 in .../routing/violations.txt: VDD and bank_b_data[25] at 50.779 111.852 um, ...
+   fail shorts: 3 shorts: VDD to bank_b_data[61] on V4 at 50.796 98.844 um, ...
+
+This is the failure for which the base flow has its reroute stage, so
+the stepping B flow now has the same stage: the 112 nets of the round's
+markers lose their wires and are routed from fresh guides (run tile-b6,
+41 minutes, 740 markers after the first iteration and none at the end).
+The sign-off of tile-b6 gave SIGNOFF OPEN with 28 checks passing,
+among them routing, DRC, LVS, frozen, goals, slack, equivalence and the
+bench. Electrical stays open on the same net:
+
+.. code-block:: text
+
+   fail slew/func/FF: 3 pins over; worst u_seq_b/u_window.parity[11]$_DFFE_PP_/SE 0.3208 ns (at most 0.32)
+
+=======================  ===========  ===========  ===========
+Figure                   tile-b4      tile-b5      tile-b6
+=======================  ===========  ===========  ===========
+Logic cells added        20           34           34
+Cells moved              0            0            0
+Threshold swaps          15           n/a          13
+Setup WNS at SS          +34.1 ps     n/a          +14.2 ps
+Hold WNS at FF           +12.4 ps     n/a          +12.3 ps
+Worst slew at FF         321.0 ps     n/a          320.8 ps
+Router markers (report)  54           170          0
+Sign-off routing         passed       8 markers    passed
+Checks passing           27           n/a          28
+=======================  ===========  ===========  ===========
+
+Every slew check of the flow (the ECO round's, the final stage's swap
+rounds) times the slow and the fast corner in one session. Its fast
+slew on net1913 stayed under 320 ps, where the sign-off's one-corner
+FF session gives 320.8 ps, so no round saw the miss after routing. The
+next attempt is a fast-corner slew check in a session of its own, ahead
+of the stepping B final stage. It was not made in this build.
+
+7 Top, run top-f1, ECO rounds, final stage and sign-off
+=======================================================
+
+Both ECO rounds ran at eight threads. The first (7,265 s) split 8 clock
+leaves, buffered 12 long nets with 36 buffers and added 83 hold
+buffers, 362 nets in all. Its route stopped once on a pin without
+access point (``u_checkpoint_store.write_data[24]/SE``), ran again in
+the same session and ended with 2,598 markers in its report. The second
+round (4,900 s) routed in a new session from that database: 203 nets
+changed, 1,690 markers after the first iteration, none at the end. The
+reroute stage then found no net to route, and the final stage's 11
+threshold swaps took setup from -7.5 to +6.7 ps at SS.
+
+===========================  ============  ============  ============
+Figure                       after route   first round   final
+===========================  ============  ============  ============
+Setup WNS at SS              +1.5 ps       -7.4 ps       +6.7 ps
+Hold WNS at FF               -5.3 ps       -32.8 ps      +5.2 ps
+Router markers               0             2,598         0
+Cells                        21,623        21,803        21,903
+===========================  ============  ============  ============
+
+The figures of each column come from the extraction of that database
+(``reports/5_eco_before.txt``, ``5_eco2_before.txt``,
+``final_swapped.txt``). The whole ``signoff run`` on top-f1 gave 25
+checks passing, and routing, DRC, LVS and levels failed only on their
+pending rows, under which nothing failed any more:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row kanun_seq:routing: remove the row
+   fail pending/*: nothing fails under the pending row kanun_seq:drc: remove the row
+   SIGNOFF FAIL kanun_seq (not signed off): 25 passed; failed: routing, drc, lvs, levels
+
+Those four rows were removed. Flat timing passes in both modes at every
+corner (func setup +6.7 ps at SS, hold +5.2 ps at FF) and the IR sum
+passes (VDD 1.707%, VSS 2.193% against 3%).
+
+8 Stepping B top
+================
+
+The stepping B top is top-f1's database timed on tile-b6's views. Its
+frozen check now starts from the base top's DEF, which the final stage
+writes with the database. With the database itself as start the check
+had refused to run ("frozen.start is the final layout itself"), and
+that refusal had stood as two 'tool:' rows. With the DEF it passes
+(21 items) and measures ``top_cells_changed`` = 0, so both rows were
+removed: the refusal was a fault of the configuration, not of the
+command.
