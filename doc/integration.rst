@@ -376,37 +376,34 @@ corner with the workload's activity.
 14 What is not signed off
 =========================
 
-Neither level of either revision has passed sign-off yet. The open
-items are listed below with the figure of an earlier run and the figure
-of the current databases (partition tile-e10, top top-c11, stepping B
-tile-b3).
+The base revision passes sign-off at both levels (partition run tile-f1,
+top run top-f1), as do flat timing and the drop sum. These runs were made
+stage by stage in one build folder, not by one ``make signoff`` from a
+clean checkout. Stepping B is not signed off. The state of each item is
+listed below.
 
-========================================  =========================================  ==========================================
-Item                                      Earlier                                    Current
-========================================  =========================================  ==========================================
-Partition sign-off, base                  OPEN in run tile-e6: 2 pins over the slew  OPEN: 34 pins over the slew limit,
-                                          limit, 393 ps against 320 ps at SS         503 ps at SS
-Top sign-off, base                        FAIL in run top-r5                         OPEN, items below
-Top setup and hold                        setup -57.0 ps at SS, hold -7.8 ps at TT   pass in both modes (setup +6.6 ps SS,
-                                                                                     hold +9.0 ps FF)
-Top clocks                                port skew 67.7 ps, clock-pin slew 117 ps   pass: port skew 51.4 ps, clock-pin
-                                          at TT                                      slew 54.2 ps at TT
-Top slew                                  554 ps on 80 pins at SS                    passes
-Top LVS and routing                       6 shorts, 12 router markers                1 short on M7 and 1 V6 cut spacing
-                                                                                     marker over u_tile2's tile pins
-Top static drop                           3.58% VDD, 3.69% VSS against 2.4%          passes: 1.293% VDD, 1.838% VSS
-Sum of both drops                         4.00% VDD, 4.04% VSS against 3%            passes: 1.707% VDD, 2.192% VSS
-Flat timing of both levels                ``func`` setup -53.3 ps, hold -33.6 ps,    passes in both modes at SS, TT and FF
-                                          ``shift`` hold -451 ps                     (setup +6.6 ps SS, hold +7.9 ps FF)
-Stepping B partition                      FAIL in run tile-b2                        open on the base partition's slew pins;
-                                                                                     slack and equivalence pass
-Stepping B top                            not built                                  built from the base top; its sign-off
-                                                                                     shares the base top's misses
-Own checks of the final databases         not run                                    pass at both levels; 22 of 22 chains
-                                                                                     shift on the final netlists
-Hand-off views                            not written                                written by ``make handoff`` for both
-                                                                                     revisions from these databases
-========================================  =========================================  ==========================================
+========================================  ==========================================
+Item                                      State of the current databases
+========================================  ==========================================
+Partition sign-off, base                  PASS (tile-f1): setup +39.4 ps SS, hold
+                                          +12.5 ps FF, worst slew 311.5 ps
+Top sign-off, base                        PASS (top-f1): setup +6.7 ps SS, hold
+                                          +5.2 ps FF, port skew 55.8 ps, clock-pin
+                                          slew 52.2 ps at TT
+Top static drop                           1.293% VDD, 1.840% VSS against 2.4%
+Sum of both drops                         1.707% VDD, 2.193% VSS against 3%
+Flat timing of both levels                passes in both modes at SS, TT and FF
+                                          (setup +6.7 ps SS, hold +5.2 ps FF)
+Stepping B partition                      OPEN (tile-b6): 3 scan enable pins at
+                                          320.8 ps at FF against 320 ps; slack,
+                                          frozen and equivalence pass
+Stepping B top                            OPEN: only levels, since the stepping B
+                                          partition is open
+Own checks of the final databases         pass at both levels; 22 of 22 chains
+                                          shift on the final netlists
+Hand-off views                            written by ``make handoff`` for both
+                                          revisions from these databases
+========================================  ==========================================
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is
 estimated from the typical model (section 3), and the SRAMs are empty

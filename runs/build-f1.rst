@@ -263,3 +263,38 @@ that refusal had stood as two 'tool:' rows. With the DEF it passes
 (21 items) and measures ``top_cells_changed`` = 0, so both rows were
 removed: the refusal was a fault of the configuration, not of the
 command.
+
+The whole ``signoff run`` of the stepping B top gave SIGNOFF OPEN with
+29 checks passing. Only levels is open, on its pending row, since the
+stepping B partition's own run is OPEN:
+
+.. code-block:: text
+
+   fail tile_seq: build/signoff/tile_seq_b/report.json says OPEN
+   SIGNOFF OPEN kanun_seq_b (not signed off): 29 passed; open: levels
+
+9 Sign-off of the base top and own checks
+=========================================
+
+With the four rows removed, the whole ``signoff run`` on top-f1 gave
+SIGNOFF PASS with 29 checks passing. The own checks then ran on the
+final databases of this folder, and each passed: the partition's (6, 6, 45
+and 3) and the top's (27) checks, the scan shift simulation of all 22
+chains, the copy-register check, the four-state reset check, and for
+stepping B the frozen macro and grid comparison, its four chains and
+the byte comparison of the two top databases. ``make handoff`` wrote
+the views of both revisions.
+
+=======================  ============  ============  ============  ============
+Level                    tile-f1       top-f1        tile-b6       top-f1 on b6
+=======================  ============  ============  ============  ============
+Verdict                  PASS          PASS          OPEN          OPEN
+Checks passing           28            29            28            29
+Setup WNS at SS          +39.4 ps      +6.7 ps       +14.2 ps      +6.7 ps
+Hold WNS at FF           +12.5 ps      +5.2 ps       +12.3 ps      +5.2 ps
+Worst slew               311.5 ps      289.5 ps      320.8 ps      289.5 ps
+=======================  ============  ============  ============  ============
+
+These runs were made stage by stage in one build folder, which started
+empty, and not by one ``make signoff`` from a clean checkout, so they do
+not make release 1.0.

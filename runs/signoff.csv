@@ -2,35 +2,36 @@ name,figure,value
 kanun_seq,bench_cmd_rate_pct,99.21
 kanun_seq,bench_dma_rate_pct,100
 kanun_seq,bench_read_rate_pct,99.21
-kanun_seq,cell_area_um2,3395.04
+kanun_seq,cell_area_um2,3377.73
 kanun_seq,core_area_um2,69276
 kanun_seq,die_area_um2,69984
 kanun_seq,excepted_endpoints,353
 kanun_seq,exceptions,16
-kanun_seq,hold_slack_ns,0.008999
+kanun_seq,hold_slack_ns,0.005204
 kanun_seq,max_delays_ns,13.475
 kanun_seq,period_ns,1.25
-kanun_seq,power_mw,146.659
-kanun_seq,setup_slack_ns,0.006574
+kanun_seq,power_mw,146.813
+kanun_seq,setup_slack_ns,0.006676
 kanun_seq,synth_cells,16373
 kanun_seq,timed_endpoints,22972
-kanun_seq,wire_length_um,388986
+kanun_seq,wire_length_um,405136
 kanun_seq_b,bench_cmd_rate_pct,99.21
 kanun_seq_b,bench_dma_rate_pct,100
 kanun_seq_b,bench_read_rate_pct,99.21
-kanun_seq_b,cell_area_um2,3395.04
+kanun_seq_b,cell_area_um2,3377.73
 kanun_seq_b,core_area_um2,69276
 kanun_seq_b,die_area_um2,69984
 kanun_seq_b,excepted_endpoints,353
 kanun_seq_b,exceptions,16
-kanun_seq_b,hold_slack_ns,0.008999
+kanun_seq_b,hold_slack_ns,0.005204
 kanun_seq_b,max_delays_ns,13.475
 kanun_seq_b,period_ns,1.25
-kanun_seq_b,power_mw,146.699
-kanun_seq_b,setup_slack_ns,0.006574
+kanun_seq_b,power_mw,146.848
+kanun_seq_b,setup_slack_ns,0.006676
 kanun_seq_b,synth_cells,16373
 kanun_seq_b,timed_endpoints,22972
-kanun_seq_b,wire_length_um,388986
+kanun_seq_b,top_cells_changed,0
+kanun_seq_b,wire_length_um,405136
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21
@@ -49,16 +50,16 @@ tile_seq,wire_length_um,215120
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21
-tile_seq_b,cell_area_um2,2642.09
+tile_seq_b,cell_area_um2,2656.48
 tile_seq_b,core_area_um2,11483.8
 tile_seq_b,die_area_um2,12011.1
-tile_seq_b,eco_cells,23
+tile_seq_b,eco_cells,34
 tile_seq_b,excepted_endpoints,0
 tile_seq_b,exceptions,1
-tile_seq_b,hold_slack_ns,0.009033
+tile_seq_b,hold_slack_ns,0.012258
 tile_seq_b,period_ns,1.25
-tile_seq_b,power_mw,32.183
-tile_seq_b,setup_slack_ns,0.039296
+tile_seq_b,power_mw,32.1921
+tile_seq_b,setup_slack_ns,0.014226
 tile_seq_b,synth_cells,13877
 tile_seq_b,timed_endpoints,16073
-tile_seq_b,wire_length_um,216829
+tile_seq_b,wire_length_um,214987

@@ -13,111 +13,86 @@ holding a CRC-16 and a layer epoch, swap roles at every layer.
 
 ![tile_seq floorplan](runs/tile_seq_floorplan.png)
 
-*The partition `tile_seq` as routed in run tile-e8, drawn without wires by
-`make tile_seq-floorplan-picture` (reduced to 32 colours): the macro row
-along the north edge with the tag macros at both ends and the command buffer
-below tag B, the bank channels, copy A's fence in the east strip, copy B's
-fence at the south-east with the comparator between them, the read check in
-its fence under the data macros, the west pins and the tile pin field at the
-south-east corner. Run tile-e10 has the same floorplan and placement. The
-top of run top-e8, drawn the same way by `make kanun_seq-floorplan-picture`,
-is `runs/kanun_seq_floorplan.png`: the four partitions stacked along the
-east edge and the west spine with its SRAMs and the dispatcher copies'
-fences.*
+*The partition `tile_seq` of run tile-f1, final database, drawn without
+wires by `make tile_seq-floorplan-picture` (reduced to 32 colours): the
+macro row along the north edge with the tag macros at both ends and the
+command buffer below tag B, the bank channels, copy A's fence in the east
+strip, copy B's fence at the south-east with the comparator between them,
+the read check in its fence under the data macros, the west pins and the
+tile pin field at the south-east corner. The top of run top-f1, drawn the
+same way by `make kanun_seq-floorplan-picture`, is
+`runs/kanun_seq_floorplan.png`: the four partitions stacked along the east
+edge and the west spine with its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
-The design is not signed off. The partition `tile_seq` gives SIGNOFF
-PASS (run tile-f1); the top does not yet, and every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 2a05b80.
-Stepping B is a patch set in `eco/` that make applies to copies under
-`build/stepb/`.
-
-The build folder of this machine started empty (record
-`runs/build-f1.rst`). The partition, run tile-f1, was built in it from
-scratch by the flow of commit a1354ca, which the later commits leave
-unchanged for the partition. The top is being rebuilt on tile-f1's views
-as run top-f1. The top's figures below still come from run top-c11 of an
-earlier build folder that this machine does not hold: run top-e10's
-floorplan, placement, route and two ECO rounds on the views of partition
-run tile-e10, then a reroute of the nets at the last router markers
-(records `runs/kanun_seq-r9.rst` and `runs/kanun_seq-c10.rst`).
+The base revision is signed off at both levels by separate stage runs in
+one build folder, not yet by one `make signoff` from a clean checkout, so
+release 1.0 is not made. Stepping B is not signed off. The RTL is frozen
+at commit 2a05b80, and stepping B is a patch set in `eco/` that make
+applies to copies under `build/stepb/`. The figures below come from the
+build folder of record `runs/build-f1.rst`, made by the flow of commit
+03c7c59 (the partition's stages are unchanged since commit a1354ca).
 
 - `tile_seq`, run tile-f1: SIGNOFF PASS, 28 checks pass: slack in both
   modes at every corner (setup +39.4 ps SS, hold +12.5 ps FF),
   electrical (worst slew 311.5 ps against 320 ps), clocks (port skew
   59.7 ps, clock-pin slew 40.2 ps), routing, DRC, LVS, equivalence,
-  gate-level simulation and IR (0.415%). Its ECO rounds buffer each long
-  net half way along its path around the macro row, which cleared the
-  34 slew pins of run tile-e10 (record `runs/tile_seq-e16.rst`). The own
-  checks on the final database pass.
-- `kanun_seq`, run top-c11 (on tile-e10): SIGNOFF OPEN, 25 checks pass.
-  Slack passes in both modes at every corner (setup +6.6 ps SS, hold
-  +9.0 ps FF), as do electrical, clocks (clock-pin slew 54.2 ps, port
-  skew 51.4 ps), IR (VDD 1.293%, VSS 1.838% against 2.4%), structure,
-  crossings, macros, equivalence, gate-level simulation, coverage and
-  mutants. Open: one short on M7 and one V6 cut spacing marker between
-  top nets over the tile pins at the south-east corner of `u_tile2`,
-  where the M7 tracks of the partition's port nets run full (routing,
-  LVS, DRC), and levels, since it stands on the open run tile-e10. The
-  global route of the top now halves M7 in the east 7 um of each pin
-  corner, so that part of the port nets turn south further west. Run
-  top-f1, the first with it, routed with no marker in eight iterations
-  (1 h 40 min), where run top-r9 left 11 after 64; its ECO rounds and
-  sign-off had not run at this commit.
-- Flat timing of run top-c11 passes in both modes at SS, TT and FF (setup
-  +6.6 ps SS, hold +7.9 ps FF), and the IR sum passes (VDD 1.707%, VSS
-  2.192% against 3%). The top's own checks (27) and the scan shift
-  simulation of all 22 chains passed on the final databases of tile-e10
-  and top-c11.
-- Stepping B, run tile-b3 on tile-e10 (earlier build folder): 23 logic
-  cells added, none moved, 10 resized; frozen, goals, slack (setup
-  +39.3 ps SS, hold +9.0 ps FF), equivalence against the resynthesized
-  netlist and against the patched RTL, bench, gate-level simulation, DRC
-  and LVS pass. Open: the base partition's slew pins. The stepping B
-  top (run top-c11's database with the stepping B partition's views)
-  gave SIGNOFF OPEN with 24 checks passing and the base top's misses;
-  its frozen check refuses a start that equals the final layout
-  (signoff 1.6d), which stands as a 'tool:' row, and `make
-  kanun_seq_b-frozen` compares the two databases byte for byte in its
-  place (they are identical). In this build, the stepping B ECO on
-  tile-f1 (run tile-b4) added 20 logic cells, moved none and resized 14
-  (15 threshold swaps). Its abstract then carries an LVTN obstruction
-  that the base abstract lacks, so the abstract check of `make
-  tile_seq_b-views` fails, and its sign-off was not run (pending row
-  `tile_seq_b-views`).
+  gate-level simulation and IR (0.415%). The own checks on the final
+  database pass.
+- `kanun_seq`, run top-f1 on tile-f1's views: SIGNOFF PASS, 29 checks
+  pass: setup +6.7 ps SS, hold +5.2 ps FF, worst slew 289.5 ps,
+  port skew 55.8 ps, clock-pin slew 52.2 ps at TT, IR 1.293% VDD and
+  1.840% VSS against 2.4%, routing, DRC and LVS clean. The M7 pin
+  corridors of its global route let detailed routing end with no
+  marker, where earlier runs kept a short over `u_tile2`'s pins. Its
+  own checks (27) pass on the final database.
+- Flat timing across both levels passes in both modes at SS, TT and FF
+  (setup +6.7 ps SS, hold +5.2 ps FF). The IR sum passes (VDD 1.707%,
+  VSS 2.193% against 3%). The scan shift simulation of all 22 chains,
+  the copy-register check and the four-state reset check pass.
+- Stepping B partition, run tile-b6 on tile-f1: SIGNOFF OPEN, 28 checks
+  pass, among them frozen, goals (34 logic cells added, none moved),
+  slack (setup +14.2 ps SS, hold +12.3 ps FF), equivalence against the
+  resynthesized netlist and against the patched RTL, bench, DRC and LVS.
+  Open: 3 scan enable pins of one 78-load net at 320.8 ps at FF against
+  320 ps (`signoff/pending`). The flow's slew checks run with two corners
+  in one session and do not see it; a one-corner FF check is the next
+  step.
+- Stepping B top, top-f1's database on tile-b6's views: SIGNOFF OPEN,
+  29 checks pass, among them frozen (against the base top's DEF),
+  goals (no top cell changed), slack, routing, DRC and LVS. Open:
+  levels, since the stepping B partition's own run is OPEN.
 
-`make handoff` wrote the views of both revisions in the earlier build
-folder (base: tile-e10 and top-c11; stepping B: tile-b3 and the top of
-top-c11 on its views); they were not made again in this one. `make
-signoff` has not yet run through from an empty build folder, so release
-1.0 is not made. CI (`.ci/run`) passed on a fresh clone of commit
-5cac6e7 with an empty home.
+`make handoff` wrote the views of both revisions from these databases
+(base: tile-f1 and top-f1; stepping B: tile-b6 and top-f1 on its views).
+CI (`.ci/run`) passed on a fresh clone of commit 5cac6e7 with an empty
+home; its run on commit 03c7c59 had not finished at this commit.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.4 ps; top +6.6 ps; flat +6.6 ps | tile-f1, top-c11 |
-| Hold at FF, 10 ps uncertainty | partition +12.5 ps (shift +12.5 ps); top +9.0 ps, shift met at every corner; flat +7.9 ps | tile-f1, top-c11 |
-| Port registers within 5% of the period of the mean | partition 59.7 ps; top 51.4 ps (func, SS) | tile-f1, top-c11 |
-| Clock-pin slew at TT at most 60 ps | partition 40.2 ps; top 54.2 ps | tile-f1, top-c11 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.415%; 1.293% VDD, 1.838% VSS; sum 1.707% and 2.192% (partition tile-e10) | tile-f1, top-c11 |
-| DRC and LVS | partition clean; top 1 V6 marker, 1 short | tile-f1, top-c11 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.4 ps; top +6.7 ps; flat +6.7 ps | tile-f1, top-f1 |
+| Hold at FF, 10 ps uncertainty | partition +12.5 ps (shift +12.5 ps); top +5.2 ps, shift met at every corner; flat +5.2 ps | tile-f1, top-f1 |
+| Port registers within 5% of the period of the mean | partition 59.7 ps; top 55.8 ps (func, SS) | tile-f1, top-f1 |
+| Clock-pin slew at TT at most 60 ps | partition 40.2 ps; top 52.2 ps | tile-f1, top-f1 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.415%; 1.293% VDD, 1.840% VSS; sum 1.707% and 2.193% | tile-f1, top-f1 |
+| DRC and LVS | clean at both levels | tile-f1, top-f1 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
-| SLVT at most 35% of cells | partition 12.1%, top 16.9% (placed) | tile-p4, top-p5 |
+| SLVT at most 35% of cells | partition 11.5%, top 15.3% (final) | tile-f1, top-f1 |
 | Partition utilization 52% | 53.4% placed, 56.75% routed | tile-p4, tile-f1 |
 | Partition 1.6:1 | core 84.73 x 135.54 um (1.60) | tile-f1 |
-| Channels between partitions at most 12 um | 11.136 um | top-p5 |
-| Copies at least 5 um apart | sequencers 6.0 um, dispatchers 6.2 um | tile-p4, top-p5 |
+| Channels between partitions at most 12 um | 11.136 um | top-f1 |
+| Copies at least 5 um apart | sequencers 6.21 um, dispatchers 6.21 um | tile-f1, top-f1 |
 | Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,588 routed | tile-f1 |
-| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 22,136 routed | top-c11 |
-| Stepping B: at most 300 cells added or moved | 23 added, 0 moved | tile-b3 |
+| Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 21,903 routed | top-f1 |
+| Stepping B: at most 300 cells added or moved | 34 added, 0 moved | tile-b6 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
-| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-e10, top-c11 |
+| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-f1, top-f1 |
 
 The partition is smaller than planned: at the planned window depth of 8 it
 synthesized to 11,483 cells, and the largest legal depth, 12, was chosen.
