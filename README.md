@@ -66,8 +66,8 @@ build folder of record `runs/build-f1.rst`, made by the flow of commit
 
 `make handoff` wrote the views of both revisions from these databases
 (base: tile-f1 and top-f1; stepping B: tile-b6 and top-f1 on its views).
-CI (`.ci/run`) passed on a fresh clone of commit 5cac6e7 with an empty
-home; its run on commit 03c7c59 had not finished at this commit.
+CI (`.ci/run`) passed on a fresh clone of commit 03c7c59 with an empty
+home.
 
 The targets of the specification are listed below against the measured
 results, with the run that gave each figure.
