@@ -62,7 +62,10 @@ tile_seq_b-platform:
 # first round's extraction. As in the base flow, the nets at the second
 # round's markers are then routed again from fresh guides: its incremental
 # guides took bank_b_data[25] and [61] across the data macro of bank B,
-# shorted to its supply pins on M4 (run tile-b5).
+# shorted to its supply pins on M4 (run tile-b5). A last repair on the
+# extraction of that reroute gives each fence's loads of a net near the slew
+# limit a buffer of their own (round two's buffer on the scan enable net
+# served two fences, joined neither and was placed 12 um from its loads).
 TILE_SEQ_B_ECO_INPUTS = $(TILE_SEQ_B_INPUTS) $(ECO_DIR)/census.tcl
 
 tile_seq_b: tile_seq_b-synth tile_seq_b-platform
@@ -77,6 +80,7 @@ tile_seq_b: tile_seq_b-synth tile_seq_b-platform
 	      $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/report_stage.tcl" -- \
 	  env ECO_SOURCE=5_patch ECO_TARGET=5_eco_b ECO_LOG=$(TILE_SEQ_B_BUILD)/logs/5_eco_b.log \
 	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_THREADS),$(FLOW_DIR)/scripts/eco.tcl)
+	@$(call drc_carry,$(TILE_SEQ_B_BUILD),5_patch,5_eco_b,patch)
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_eco_b.spef -l $(TILE_SEQ_B_BUILD)/logs/5_eco_b_spef.log \
 	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b.odb $(TILE_SEQ_B_ECO_INPUTS) $(FLOW_DIR)/scripts/extract.tcl" -- \
 	  env DATABASE=5_eco_b \
@@ -86,13 +90,24 @@ tile_seq_b: tile_seq_b-synth tile_seq_b-platform
 	      $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/report_stage.tcl" -- \
 	  env ECO_SOURCE=5_eco_b ECO_TARGET=5_eco_b2 ECO_LOG=$(TILE_SEQ_B_BUILD)/logs/5_eco_b2.log \
 	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/eco.tcl)
+	@$(call drc_carry,$(TILE_SEQ_B_BUILD),5_eco_b,5_eco_b2,5_eco_b)
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_clean_b.odb -l $(TILE_SEQ_B_BUILD)/logs/5_clean_b.log \
 	  -i "$(TILE_SEQ_B_BUILD)/5_eco_b2.odb $(TILE_SEQ_B_BUILD)/reports/5_eco_b2_drc.rpt $(TILE_SEQ_B_ECO_INPUTS) \
 	      $(FLOW_DIR)/scripts/reroute.tcl" -- \
 	  sh -c "rm -f $(TILE_SEQ_B_BUILD)/reports/5_clean_b_drc.rpt && env REROUTE_SOURCE=5_eco_b2 REROUTE_TARGET=5_clean_b \
 	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
+	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_clean_b.spef -l $(TILE_SEQ_B_BUILD)/logs/5_clean_b_spef.log \
+	  -i "$(TILE_SEQ_B_BUILD)/5_clean_b.odb $(TILE_SEQ_B_ECO_INPUTS) $(FLOW_DIR)/scripts/extract.tcl" -- \
+	  env DATABASE=5_clean_b \
+	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(FLOW_DIR)/scripts/extract.tcl)
+	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_slew_b.odb -l $(TILE_SEQ_B_BUILD)/logs/5_slew_b.log \
+	  -i "$(TILE_SEQ_B_BUILD)/5_clean_b.odb $(TILE_SEQ_B_BUILD)/5_clean_b.spef $(TILE_SEQ_B_ECO_INPUTS) \
+	      $(ECO_DIR)/tile_seq_b_slew.tcl" -- \
+	  env SLEW_SOURCE=5_clean_b SLEW_TARGET=5_slew_b SLEW_LOG=$(TILE_SEQ_B_BUILD)/logs/5_slew_b.log \
+	    $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_ROUND_THREADS),$(ECO_DIR)/tile_seq_b_slew.tcl)
+	@sed -n '1,12p' $(TILE_SEQ_B_BUILD)/reports/5_slew_b.txt
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/6_final.spef -l $(TILE_SEQ_B_BUILD)/logs/6_final.log \
-	  -i "$(TILE_SEQ_B_BUILD)/5_clean_b.odb $(TILE_SEQ_B_BUILD)/reports/base_census.txt $(TILE_SEQ_B_ECO_INPUTS) \
+	  -i "$(TILE_SEQ_B_BUILD)/5_slew_b.odb $(TILE_SEQ_B_BUILD)/reports/base_census.txt $(TILE_SEQ_B_ECO_INPUTS) \
 	      $(ECO_DIR)/tile_seq_b_final.tcl $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  $(call stepb_stage,tile_seq,$(TILE_SEQ_B_BUILD),$(TILE_SEQ_B_THREADS),$(ECO_DIR)/tile_seq_b_final.tcl)
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/6_final.odb -l $(TILE_SEQ_B_BUILD)/logs/6_swap.log \

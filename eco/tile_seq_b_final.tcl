@@ -6,7 +6,7 @@ set timing_corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/tile_seq/settings.tcl
 source [file dirname [info script]]/census.tcl
-read_db $build_dir/5_clean_b.odb
+read_db $build_dir/5_slew_b.odb
 source $platform(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $flow_dir/tile_seq/func.sdc
@@ -28,7 +28,7 @@ foreach corner [dict keys $timing_corners] {
 # ---------------------------------------------------------------- reports
 set stage final
 source $flow_dir/scripts/report_stage.tcl
-foreach drc_file [list $build_dir/reports/5_clean_b_drc.rpt $build_dir/reports/5_eco_b2_drc.rpt $build_dir/reports/5_eco_b_drc.rpt $build_dir/reports/patch_drc.rpt] {
+foreach drc_file [list $build_dir/reports/5_slew_b_drc.rpt $build_dir/reports/5_clean_b_drc.rpt $build_dir/reports/5_eco_b2_drc.rpt $build_dir/reports/5_eco_b_drc.rpt $build_dir/reports/patch_drc.rpt] {
   if {[file exists $drc_file]} {
     break
   }
@@ -38,6 +38,10 @@ set antenna_nets [check_antennas]
 set report [open $build_dir/reports/final.txt a]
 puts $report [format "router markers   %6d" $drc_markers]
 puts $report [format "antenna nets     %6d" $antenna_nets]
+foreach corner [dict keys $timing_corners] {
+  with_output_to_variable slew_text [list report_check_types -max_slew -violators -corner $corner]
+  puts $report [format "%-5s slew pins   %6d over the limit" $corner [regexp -all {\(VIOLATED\)} $slew_text]]
+}
 close $report
 
 # ---------------------------------------------------------------- threshold swaps

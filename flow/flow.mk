@@ -14,7 +14,15 @@ eco_round = $(STAGE) -o $(BUILD_ROOT)/$(1)/$(3).spef -l $(BUILD_ROOT)/$(1)/logs/
 	  -i "$(BUILD_ROOT)/$(1)/$(3).odb $(BUILD_ROOT)/$(1)/$(3).spef $(5) $(FLOW_DIR)/scripts/eco.tcl \
 	      $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/fence_buffers.tcl" -s "$(6)" -- \
 	  env ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_LOG=$(BUILD_ROOT)/$(1)/logs/$(4).log $(6) \
-	    $(call openroad_stage,$(1),$(2),$(FLOW_DIR)/scripts/eco.tcl)
+	    $(call openroad_stage,$(1),$(2),$(FLOW_DIR)/scripts/eco.tcl) && \
+	$(call drc_carry,$(BUILD_ROOT)/$(1),$(3),$(4),$(if $(filter 5_route,$(3)),route,$(3)))
+
+# A round that changes no net copies its source and routes nothing, so it
+# writes no marker report: the source's markers stand for it. The fourth
+# round of the partition changed none in build g1, and the reroute stage
+# then stopped on the missing report.
+drc_carry = { [ -f $(1)/reports/$(3)_drc.rpt ] || \
+	  { cmp -s $(1)/$(2).odb $(1)/$(3).odb && cp $(1)/reports/$(4)_drc.rpt $(1)/reports/$(3)_drc.rpt; }; }
 
 # ---------------------------------------------------------------- tile_seq
 TILE_SEQ_DIR     := $(FLOW_DIR)/tile_seq

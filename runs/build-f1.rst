@@ -207,12 +207,11 @@ Sign-off routing         passed       8 markers    passed
 Checks passing           27           n/a          28
 =======================  ===========  ===========  ===========
 
-Every slew check of the flow (the ECO round's, the final stage's swap
-rounds) times the slow and the fast corner in one session. Its fast
-slew on net1913 stayed under 320 ps, where the sign-off's one-corner
-FF session gives 320.8 ps, so no round saw the miss after routing. The
-next attempt is a fast-corner slew check in a session of its own, ahead
-of the stepping B final stage. It was not made in this build.
+The cause was first taken to be the flow's sessions, which load the
+slow and the fast corner together. Section 10 shows that this was
+wrong: such a session reports the same 320.8 ps at its fast corner.
+The three pins lie on the net of the second round's own buffer, and no
+stage after the reroute reported slew.
 
 7 Top, run top-f1, ECO rounds, final stage and sign-off
 =======================================================
@@ -298,3 +297,83 @@ Worst slew               311.5 ps      289.5 ps      320.8 ps      289.5 ps
 These runs were made stage by stage in one build folder, which started
 empty, and not by one ``make signoff`` from a clean checkout, so they do
 not make release 1.0.
+
+10 Stepping B, slew repair by fence (run tile-b7)
+================================================
+
+The three pins of tile-b6 were traced in OpenROAD sessions on its final
+database and the sign-off's FF parasitics. One session with only the
+fast corner loaded and one with both corners report the same slew at
+the fast corner, so the flow's sessions were not the cause:
+
+.. code-block:: text
+
+   u_seq_b/u_window.parity[11]$_DFFE_PP_/SE  320.00  320.78   -0.78 (VIOLATED)
+   eco_long_04312/Y ^ 19.26:92.24 v 9.20:62.46
+   Net eco_long_net_04308   Wire capacitance: 22.81   Number of loads: 78
+
+The pins lie on ``eco_long_net_04308``, the net of the buffer that the
+second ECO round put on net1913. The round places such a buffer at the
+centre of its loads, but 65 of them lie in copy B's fence and 12 in the
+comparator's, so the buffer joined neither fence and the legalizer put
+it at (44, 35), 12 um west of the centre. The round timed the new net
+without wire, and no stage after the reroute reported slew. The final
+stage's own report (``reports/final.txt``) now counts the pins over the
+limit at each corner.
+
+The stepping B flow has a new stage, ``5_slew_b``, between the reroute
+and the final stage (``eco/tile_seq_b_slew.tcl``). On the extraction of
+the reroute it lists, at each corner, the pins above 94% of the limit,
+leaving out the macros' pins, on which the lowered limit would
+otherwise fall. Each fence's loads of such a net get a buffer of their
+own at their centre, and the buffer joins that fence. A net with one
+load keeps it, and a weak buffer driving it is made strong. Only the
+new and resized cells move in legalization. Two nets were found:
+
+.. code-block:: text
+
+   slow    15 pins over 300.8 ps
+   fast    17 pins over 300.8 ps
+     wire4317             BUFx2_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, driving net4313
+     eco_slew_04326        65 loads of eco_long_net_04308 in copy_b     at  55.62  33.72
+     eco_slew_14327        12 loads of eco_long_net_04308 in comparator at  57.20  41.27
+
+net4313 runs 88 um from a BUFx2 in the west to one inverter before the
+command buffer (318.4 ps at SS). The first attempt of the stage
+extracted in its own session and then routed. The extraction had
+dropped the router's patches, so the route began with 929,609
+violations and stopped on 146 broken nets. The extraction is now a
+stage of its own (``5_clean_b.spef``), as in the ECO rounds. The second
+attempt routed in 3,063 s at six threads (174 markers after the second
+iteration, none after the third).
+
+The whole ``signoff run`` then passed every check. Electrical failed
+only on its pending row, under which nothing failed any more, so the
+rows ``tile_seq_b:electrical`` and ``kanun_seq_b:levels`` were removed.
+
+.. code-block:: text
+
+   pass slew/func/SS: 0 pins over; worst mouth_buffer_9643_273/A 0.2972 ns (at most 0.32)
+   pass slew/func/FF: 0 pins over; worst u_seq_a/_8621_/SE 0.2509 ns (at most 0.32)
+   fail pending/*: nothing fails under the pending row tile_seq_b:electrical: remove the row
+
+=======================  ===========  ===========
+Figure                   tile-b6      tile-b7
+=======================  ===========  ===========
+Logic cells added        34           36
+Cells moved              0            0
+Cells resized            13           13
+Setup WNS at SS          +14.2 ps     +14.1 ps
+Hold WNS at FF           +12.3 ps     +12.3 ps
+Worst slew at SS         n/a          297.2 ps
+Worst slew at FF         320.8 ps     250.9 ps
+Port skew                n/a          57.6 ps
+Router markers           0            0
+Checks passing           28           28 (electrical on its pending row)
+=======================  ===========  ===========
+
+The flow reads its own extraction with about 500 warnings for the
+ECO's nets and pins in ``u_read_check/u_refusal`` (STA-1648, STA-1650),
+whose hierarchical names the SPEF does not match, so the flow times
+those nets without wire. The sign-off extracts on its own and is not
+affected. This was seen in the logs and not mended.

@@ -75,6 +75,9 @@ tile-f1     tile_seq   ECO          +39.4          0         +12.5     0        
 top-f1      kanun_seq  global rt    +8.1           0         +4.4      0           n/a    69,984
 top-f1      kanun_seq  routed       +1.5           0         -5.3      0           0      69,984
 top-f1      kanun_seq  ECO, final   +6.7           0         +5.2      0           0      69,984
+tile-b4     tile_seq   ECO (B)      +34.1          0         +12.4     0           0      11,484
+tile-b5     tile_seq   ECO (B)      n/a            n/a       n/a       0           8      11,484
+tile-b6     tile_seq   ECO (B)      +14.2          0         +12.3     0           0      11,484
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -103,5 +106,5 @@ Record                     Runs
 ``tile_seq-e14.rst``       tile-e14, tile-e15: a fourth ECO round on the partition
 ``kanun_seq-c10.rst``      top-c10 to top-c12: reroute at u_tile2's pin corner
 ``tile_seq-e16.rst``       tile-e16, tile-e17: long-net buffers around the macro row
-``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b6: both levels and stepping B from an empty build folder
+``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
 =========================  ===================================================
