@@ -376,11 +376,12 @@ corner with the workload's activity.
 14 What is not signed off
 =========================
 
-The base revision passes sign-off at both levels (partition run tile-f1,
-top run top-f1), as do flat timing and the drop sum. These runs were made
-stage by stage in one build folder, not by one ``make signoff`` from a
-clean checkout. Stepping B is not signed off. The state of each item is
-listed below.
+Both revisions pass sign-off at both levels (base: partition run
+tile-f1 and top run top-f1; stepping B: partition run tile-b7 and the
+base top on its views), as do flat timing and the drop sum. These runs
+were made stage by stage in one build folder, not by one ``make signoff``
+from a clean checkout, so release 1.0 is not made. The state of each
+item is listed below.
 
 ========================================  ==========================================
 Item                                      State of the current databases
@@ -394,11 +395,11 @@ Top static drop                           1.293% VDD, 1.840% VSS against 2.4%
 Sum of both drops                         1.707% VDD, 2.193% VSS against 3%
 Flat timing of both levels                passes in both modes at SS, TT and FF
                                           (setup +6.7 ps SS, hold +5.2 ps FF)
-Stepping B partition                      OPEN (tile-b6): 3 scan enable pins at
-                                          320.8 ps at FF against 320 ps; slack,
-                                          frozen and equivalence pass
-Stepping B top                            OPEN: only levels, since the stepping B
-                                          partition is open
+Stepping B partition                      PASS (tile-b7): setup +14.1 ps SS, hold
+                                          +12.3 ps FF, worst slew 297.2 ps, 36
+                                          logic cells added
+Stepping B top                            PASS (top-f1 on tile-b7's views): setup
+                                          +6.7 ps SS, hold +5.2 ps FF
 Own checks of the final databases         pass at both levels; 22 of 22 chains
                                           shift on the final netlists
 Hand-off views                            written by ``make handoff`` for both

@@ -372,6 +372,17 @@ Router markers           0            0
 Checks passing           28           28 (electrical on its pending row)
 =======================  ===========  ===========
 
+With the rows removed, the whole ``signoff run`` gave SIGNOFF PASS for
+the stepping B partition (29 checks) and then for the stepping B top on
+tile-b7's views (30 checks, levels among them). Its four chains shift,
+its macros and supply wires equal the base's (25,114 shapes), and
+``make handoff`` wrote the stepping B views again from tile-b7.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kanun_seq_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 The flow reads its own extraction with about 500 warnings for the
 ECO's nets and pins in ``u_read_check/u_refusal`` (STA-1648, STA-1650),
 whose hierarchical names the SPEF does not match, so the flow times

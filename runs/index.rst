@@ -78,6 +78,7 @@ top-f1      kanun_seq  ECO, final   +6.7           0         +5.2      0        
 tile-b4     tile_seq   ECO (B)      +34.1          0         +12.4     0           0      11,484
 tile-b5     tile_seq   ECO (B)      n/a            n/a       n/a       0           8      11,484
 tile-b6     tile_seq   ECO (B)      +14.2          0         +12.3     0           0      11,484
+tile-b7     tile_seq   ECO (B)      +14.1          0         +12.3     0           0      11,484
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

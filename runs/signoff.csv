@@ -26,7 +26,7 @@ kanun_seq_b,exceptions,16
 kanun_seq_b,hold_slack_ns,0.005204
 kanun_seq_b,max_delays_ns,13.475
 kanun_seq_b,period_ns,1.25
-kanun_seq_b,power_mw,146.848
+kanun_seq_b,power_mw,146.851
 kanun_seq_b,setup_slack_ns,0.006676
 kanun_seq_b,synth_cells,16373
 kanun_seq_b,timed_endpoints,22972
@@ -50,16 +50,16 @@ tile_seq,wire_length_um,215120
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21
-tile_seq_b,cell_area_um2,2656.48
+tile_seq_b,cell_area_um2,2657.19
 tile_seq_b,core_area_um2,11483.8
 tile_seq_b,die_area_um2,12011.1
-tile_seq_b,eco_cells,34
+tile_seq_b,eco_cells,36
 tile_seq_b,excepted_endpoints,0
 tile_seq_b,exceptions,1
-tile_seq_b,hold_slack_ns,0.012258
+tile_seq_b,hold_slack_ns,0.012259
 tile_seq_b,period_ns,1.25
-tile_seq_b,power_mw,32.1921
-tile_seq_b,setup_slack_ns,0.014226
+tile_seq_b,power_mw,32.1928
+tile_seq_b,setup_slack_ns,0.014067
 tile_seq_b,synth_cells,13877
 tile_seq_b,timed_endpoints,16073
-tile_seq_b,wire_length_um,214987
+tile_seq_b,wire_length_um,215023

@@ -26,13 +26,14 @@ edge and the west spine with its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
-The base revision is signed off at both levels by separate stage runs in
-one build folder, not yet by one `make signoff` from a clean checkout, so
-release 1.0 is not made. Stepping B is not signed off. The RTL is frozen
-at commit 2a05b80, and stepping B is a patch set in `eco/` that make
-applies to copies under `build/stepb/`. The figures below come from the
-build folder of record `runs/build-f1.rst`, made by the flow of commit
-03c7c59 (the partition's stages are unchanged since commit a1354ca).
+Both revisions are signed off at both levels by separate stage runs in
+one build folder (`runs/build-f1.rst`), not yet by one `make signoff`
+from a clean checkout, so release 1.0 is not made. The RTL is frozen at
+commit 2a05b80, and stepping B is a patch set in `eco/` that make
+applies to copies under `build/stepb/`. The base figures come from the
+flow of commit 03c7c59 (the partition's stages are unchanged since
+commit a1354ca), and those of stepping B from the flow of commit
+2f63c3f.
 
 - `tile_seq`, run tile-f1: SIGNOFF PASS, 28 checks pass: slack in both
   modes at every corner (setup +39.4 ps SS, hold +12.5 ps FF),
@@ -43,30 +44,34 @@ build folder of record `runs/build-f1.rst`, made by the flow of commit
 - `kanun_seq`, run top-f1 on tile-f1's views: SIGNOFF PASS, 29 checks
   pass: setup +6.7 ps SS, hold +5.2 ps FF, worst slew 289.5 ps,
   port skew 55.8 ps, clock-pin slew 52.2 ps at TT, IR 1.293% VDD and
-  1.840% VSS against 2.4%, routing, DRC and LVS clean. The M7 pin
-  corridors of its global route let detailed routing end with no
-  marker, where earlier runs kept a short over `u_tile2`'s pins. Its
-  own checks (27) pass on the final database.
+  1.840% VSS against 2.4%, routing, DRC and LVS clean. Its own checks
+  (27) pass on the final database.
 - Flat timing across both levels passes in both modes at SS, TT and FF
   (setup +6.7 ps SS, hold +5.2 ps FF). The IR sum passes (VDD 1.707%,
   VSS 2.193% against 3%). The scan shift simulation of all 22 chains,
   the copy-register check and the four-state reset check pass.
-- Stepping B partition, run tile-b6 on tile-f1: SIGNOFF OPEN, 28 checks
-  pass, among them frozen, goals (34 logic cells added, none moved),
-  slack (setup +14.2 ps SS, hold +12.3 ps FF), equivalence against the
-  resynthesized netlist and against the patched RTL, bench, DRC and LVS.
-  Open: 3 scan enable pins of one 78-load net at 320.8 ps at FF against
-  320 ps (`signoff/pending`). The flow's slew checks run with two corners
-  in one session and do not see it; a one-corner FF check is the next
-  step.
-- Stepping B top, top-f1's database on tile-b6's views: SIGNOFF OPEN,
-  29 checks pass, among them frozen (against the base top's DEF),
-  goals (no top cell changed), slack, routing, DRC and LVS. Open:
-  levels, since the stepping B partition's own run is OPEN.
+- Stepping B partition, run tile-b7 on tile-f1: SIGNOFF PASS, 29 checks
+  pass, among them frozen, goals (36 logic cells added, none moved),
+  slack (setup +14.1 ps SS, hold +12.3 ps FF), electrical (worst slew
+  297.2 ps at SS, 250.9 ps at FF), equivalence against the
+  resynthesized netlist and against the patched RTL, bench, DRC and
+  LVS. A last slew stage gives each fence's loads of a net near the
+  limit their own buffer; tile-b6 had missed by 0.8 ps on one such net.
+  Its four chains shift and its macros and supply grid equal the base's.
+- Stepping B top, top-f1's database on tile-b7's views: SIGNOFF PASS,
+  30 checks pass, among them levels, frozen (against the base top's
+  DEF), goals (no top cell changed), slack (setup +6.7 ps SS, hold
+  +5.2 ps FF), routing, DRC and LVS.
+
+`signoff/pending` is empty.
+
+A build from an empty folder (build g1, `runs/build-g1.rst`) was started
+with commit a59bddb by `make signoff`. It had not finished when these
+figures were written, and release 1.0 waits for it.
 
 `make handoff` wrote the views of both revisions from these databases
-(base: tile-f1 and top-f1; stepping B: tile-b6 and top-f1 on its views).
-CI (`.ci/run`) passed on a fresh clone of commit 03c7c59 with an empty
+(base: tile-f1 and top-f1; stepping B: tile-b7 and top-f1 on its views).
+CI (`.ci/run`) passed on a fresh clone of commit CI_COMMIT with an empty
 home.
 
 The targets of the specification are listed below against the measured
@@ -88,7 +93,7 @@ results, with the run that gave each figure.
 | Copies at least 5 um apart | sequencers 6.21 um, dispatchers 6.21 um | tile-f1, top-f1 |
 | Partition about 22,000 cells (limit 44,000) | 13,871 synthesized, 17,588 routed | tile-f1 |
 | Top about 14,000 cells (limit 28,000) | 16,373 synthesized, 21,903 routed | top-f1 |
-| Stepping B: at most 300 cells added or moved | 34 added, 0 moved | tile-b6 |
+| Stepping B: at most 300 cells added or moved | 36 added, 0 moved | tile-b7 |
 | Coverage 90% of lines and branches | 100% and 100% | signoff `coverage` |
 | Mutants 85% and 70% caught | passed at both levels; survivors cannot be told apart at the ports | fn-m4, fn-m5, stepping B |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
