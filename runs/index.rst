@@ -108,4 +108,5 @@ Record                     Runs
 ``kanun_seq-c10.rst``      top-c10 to top-c12: reroute at u_tile2's pin corner
 ``tile_seq-e16.rst``       tile-e16, tile-e17: long-net buffers around the macro row
 ``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
+``build-g1.rst``           build g1: make signoff from a clean checkout, in progress
 =========================  ===================================================

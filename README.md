@@ -66,12 +66,16 @@ commit a1354ca), and those of stepping B from the flow of commit
 `signoff/pending` is empty.
 
 A build from an empty folder (build g1, `runs/build-g1.rst`) was started
-with commit a59bddb by `make signoff`. It had not finished when these
-figures were written, and release 1.0 waits for it.
+with commit a59bddb by `make signoff`. It found one flow fault (an ECO
+round that changes nothing left no marker report for the reroute), fixed
+in commit 2f63c3f, and was restarted on it. It had reached the top's
+detailed route and the stepping B patch when these figures were written.
+Release 1.0 waits for that build to end with SIGNOFF PASS at all four
+levels.
 
 `make handoff` wrote the views of both revisions from these databases
 (base: tile-f1 and top-f1; stepping B: tile-b7 and top-f1 on its views).
-CI (`.ci/run`) passed on a fresh clone of commit CI_COMMIT with an empty
+CI (`.ci/run`) passed on a fresh clone of commit 272edbc with an empty
 home.
 
 The targets of the specification are listed below against the measured
