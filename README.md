@@ -83,12 +83,12 @@ results, with the run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.4 ps; top +6.7 ps; flat +6.7 ps | tile-f1, top-f1 |
-| Hold at FF, 10 ps uncertainty | partition +12.5 ps (shift +12.5 ps); top +5.2 ps, shift met at every corner; flat +5.2 ps | tile-f1, top-f1 |
-| Port registers within 5% of the period of the mean | partition 59.7 ps; top 55.8 ps (func, SS) | tile-f1, top-f1 |
-| Clock-pin slew at TT at most 60 ps | partition 40.2 ps; top 52.2 ps | tile-f1, top-f1 |
-| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.415%; 1.293% VDD, 1.840% VSS; sum 1.707% and 2.193% | tile-f1, top-f1 |
-| DRC and LVS | clean at both levels | tile-f1, top-f1 |
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.4 ps; top +6.7 ps; flat +6.7 ps; stepping B partition +14.1 ps, top +6.7 ps | tile-f1, top-f1, tile-b7 |
+| Hold at FF, 10 ps uncertainty | partition +12.5 ps (shift +12.5 ps); top +5.2 ps, shift met at every corner; flat +5.2 ps; stepping B partition +12.3 ps, top +5.2 ps | tile-f1, top-f1, tile-b7 |
+| Port registers within 5% of the period of the mean | partition 59.7 ps; top 55.8 ps (func, SS); stepping B partition 57.6 ps | tile-f1, top-f1, tile-b7 |
+| Clock-pin slew at TT at most 60 ps | partition 40.2 ps; top 52.2 ps; stepping B partition 38.5 ps, top 52.2 ps | tile-f1, top-f1, tile-b7 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.415%; 1.293% VDD, 1.840% VSS; sum 1.707% and 2.193%; stepping B partition 0.416% | tile-f1, top-f1, tile-b7 |
+| DRC and LVS | clean at both levels of both revisions | tile-f1, top-f1, tile-b7 |
 | Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
 | SLVT at most 35% of cells | partition 11.5%, top 15.3% (final) | tile-f1, top-f1 |
 | Partition utilization 52% | 53.4% placed, 56.75% routed | tile-p4, tile-f1 |
