@@ -115,6 +115,10 @@ SIGNOFF_ITEMS := tile_seq-final tile_seq-views kanun_seq-final signoff-tile_seq 
 signoff-item-%: %
 	@touch $(SIGNOFF_STATUS)/$*
 
+# The IR sum reads both levels' sign-off reports, which ir-sum alone leaves
+# to the caller, so under make -j the aggregate orders it after both runs.
+signoff-item-ir-sum: signoff-item-signoff-tile_seq signoff-item-signoff-kanun_seq
+
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
