@@ -2,6 +2,11 @@
 # Makefile   kanun-seq build, checks and sign-off
 # ----------------------------------------------------------------------
 
+# signoff builds its simulators with make. Under make -j the project's job
+# server would reach those builds through MAKEFLAGS, and their jobs would
+# hold the slots that the flow's stages wait for.
+SIGNOFF       ?= env -u MAKEFLAGS -u MFLAGS signoff
+
 include flow/flow.mk
 include flow/kanun_seq/rules.mk
 include flow/kanun_seq/route.mk
@@ -9,10 +14,6 @@ include flow/kanun_seq/checks.mk
 include eco/stepb.mk
 include eco/stepb_layout.mk
 
-# signoff builds its simulators with make. Under make -j the project's job
-# server would reach those builds through MAKEFLAGS, and their jobs would
-# hold the slots that the flow's stages wait for.
-SIGNOFF       ?= env -u MAKEFLAGS -u MFLAGS signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
 
