@@ -33,6 +33,13 @@ flat-timing: kanun_seq-final tile_seq-final
 	  cat $(FLAT_DIR)/summary.txt 2>/dev/null || cat $(FLAT_DIR)/logs/summary.log; exit $$status
 
 # ---------------------------------------------------------------- IR drop of both levels
+# The IR sum reads both levels' sign-off reports. Alone it takes them as
+# they stand. Within make signoff, which may run items side by side, it
+# waits for both runs.
+ifdef SIGNOFF_STATUS_RUN
+ir-sum: signoff-tile_seq signoff-kanun_seq
+endif
+
 ir-sum:
 	python3 $(FLOW_DIR)/scripts/ir_sum.py --partition $(SIGNOFF_OUT)/tile_seq/report.json \
 	  --top $(SIGNOFF_OUT)/kanun_seq/report.json
@@ -115,13 +122,9 @@ SIGNOFF_ITEMS := tile_seq-final tile_seq-views kanun_seq-final signoff-tile_seq 
 signoff-item-%: %
 	@touch $(SIGNOFF_STATUS)/$*
 
-# The IR sum reads both levels' sign-off reports, which ir-sum alone leaves
-# to the caller, so under make -j the aggregate orders it after both runs.
-signoff-item-ir-sum: signoff-item-signoff-tile_seq signoff-item-signoff-kanun_seq
-
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k SIGNOFF_STATUS_RUN=1 $(addprefix signoff-item-,$(SIGNOFF_ITEMS))
 	@echo "# ---------------------------------------------------------------- sign-off summary"; \
 	failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
