@@ -72,7 +72,7 @@ at its own four and six threads, so that the stepping B stages are done
 when ``make signoff`` comes to them.
 
 ===================================  ===================================
-Item                                 State
+Item                                 State at 22:00 UTC
 ===================================  ===================================
 Partition to GDS and views           done (no sign-off run yet)
 Top                                  detailed route running
@@ -88,3 +88,129 @@ is to be run again in the same checkout, brought to the latest commit:
 stages whose inputs are unchanged are kept, and every sign-off item is
 run again. Release 1.0 is made only if that run ends with every item
 passed and SIGNOFF PASS at all four levels.
+
+4 Resumed build and two faults of the aggregate under make -j
+=============================================================
+
+The session stop ended the top's detailed route and the stepping B
+patch, and neither left a database. ``make -j2 signoff`` was then run
+in the same checkout at commit 5974a24, so that the stepping B chain
+could run beside the top's, and it showed two faults of the aggregate
+target that a serial make had hidden.
+
+* ``ir-sum`` needs no stage, so make ran it first, before either
+  level's sign-off run had written its report, and it failed:
+
+  .. code-block:: text
+
+     FAIL partition drop not read: build/signoff/tile_seq/report.json: [Errno 2] No such file or directory
+     make[1]: *** [flow/signoff.mk:37: ir-sum] Error 1
+
+* Four minutes in, the partition's sign-off run was the only job of
+  the two allowed, and the top's route had not started. The simulator
+  build inside ``signoff`` (``make -j 4``) had the project's job server
+  open, since ``MAKEFLAGS`` carried it into the run, so its compile jobs
+  could take the second slot. That they did was inferred from the open
+  job server, not traced.
+
+``signoff`` now runs with ``MAKEFLAGS`` and ``MFLAGS`` removed from its
+environment (the command is set in the Makefile ahead of the included
+rules, since ``eco/stepb.mk`` sets its own default), and within
+``make signoff`` the IR sum waits for both levels' sign-off runs
+(commits 3f332fd, 08c7541 and c0341dc). A first attempt, which added
+the two runs as prerequisites of the IR sum's marker beside the IR sum
+itself, did not order them and was replaced. Neither change is an input
+of any stage.
+
+``make -j3 signoff SIGNOFF_CORES=4`` was started at commit c0341dc at
+23:22 UTC. The stages ran at their pinned thread counts (eight for both
+levels, four and six for stepping B), and the sign-off runs at four
+jobs, so that at most 18 threads ran on the 15 cores while a sign-off
+run overlapped a stage. The top's route started once the partition's
+own checks had ended, 15 minutes in.
+
+5 Results of the resumed build
+==============================
+
+The runs of build g1 are named tile-m1 and top-m1 for the base
+revision and tile-b8 for stepping B. The partition's figures, read from
+the sign-off reports, are compared below with those of build f1.
+
+=========================  ==============  ==============  ==============
+Figure                     tile-f1         tile-m1         tile-b8 (B)
+=========================  ==============  ==============  ==============
+Verdict                    PASS, 28        PASS, 28        PASS, 29
+Setup, func SS             +39.4 ps        +13.9 ps        +23.1 ps
+Hold, func FF              +12.5 ps        +12.1 ps        +10.6 ps
+Worst slew, SS             311.5 ps        316.7 ps        316.8 ps
+Clock-pin slew, TT         40.2 ps         38.5 ps         38.5 ps
+Static IR drop, VDD        0.415 %         0.417 %         0.417 %
+Cells added by the ECO     n/a             n/a             20, none moved
+=========================  ==============  ==============  ==============
+
+The partition's own checks on its final database, the copy-register
+check and the four-state reset check passed, as did ``tile_seq_b-frozen``
+and the scan shift simulation of stepping B's four chains. Stepping B
+added 20 cells, removed 1 and resized 13 (tile-b7: 36 added), since
+its ECO starts from a different routed base.
+
+The stage times of the resumed build are listed below.
+
+=========================  ========  =======================================
+Stage                      Time      Note
+=========================  ========  =======================================
+Stepping B patch           4,062 s   patched cones copied, routed
+Stepping B ECO round 1     3,996 s
+Stepping B ECO round 2     105 s     nothing to repair
+Stepping B reroute         14 s      no net with a marker
+Stepping B slew stage      2,524 s   one net near the limit, no buffer
+Top detailed route         6,194 s   0 violations, 0 antenna nets
+Top ECO round 1            7,881 s   384 nets changed; DRT-1231 retry
+=========================  ========  =======================================
+
+The top's slack before its ECO rounds, with extracted parasitics, is
+shown below against build f1's. The first round left setup at SS worse
+than it found it, and the second round repairs only slew and hold, as
+in build f1 (setup is left to the threshold swaps of the final stage,
+which took build f1 from -7.4 ps to +6.7 ps).
+
+=========================  ==============  ==============
+Top, extracted             top-f1          top-m1
+=========================  ==============  ==============
+Routed, setup SS           +1.5 ps         -5.5 ps
+Routed, hold FF            -5.3 ps         -10.9 ps
+After round 1, setup SS    -7.4 ps         -26.9 ps
+After round 1, hold FF     -32.8 ps        -0.7 ps
+Mean clock arrival, SS     656.4 ps        596.1 ps
+=========================  ==============  ==============
+
+The worst path after the first round runs from ``u_disp_a`` through the
+dispatcher compare into ``u_fault_collector``. Two weak drivers take
+215 ps of it: an INVx1 in RVT with 15 fF of load (235 ps of slew) and a
+BUFx3 in LVT with 24 fF. Whether the swaps of the final stage recover
+the 32 ps needed had not been seen when this record was written, and a
+miss there would be a fault of the flow's top ECO rounds rather than of
+the design.
+
+6 State at 04:30 UTC
+====================
+
+The listed states are those of the resumed build when this record was
+written.
+
+===================================  ===================================
+Item                                 State
+===================================  ===================================
+Partition, sign-off (tile-m1)        SIGNOFF PASS, 28 checks
+Partition own checks, copies, reset  pass
+Stepping B partition (tile-b8)       SIGNOFF PASS, 29 checks
+Stepping B frozen and scan           pass
+Top (top-m1)                         ECO round 2 running
+Top sign-off, flat timing, IR sum    not run
+Scan of all 22 chains, top checks    not run
+Stepping B top, hand-off views       not run
+===================================  ===================================
+
+Release 1.0 is not made. Every sign-off item runs again when
+``make signoff`` is next called in this checkout, because the sign-off
+runs are not stages, while every finished stage is kept.

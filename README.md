@@ -68,10 +68,16 @@ commit a1354ca), and those of stepping B from the flow of commit
 A build from an empty folder (build g1, `runs/build-g1.rst`) was started
 with commit a59bddb by `make signoff`. It found one flow fault (an ECO
 round that changes nothing left no marker report for the reroute), fixed
-in commit 2f63c3f, and was restarted on it. It had reached the top's
-detailed route and the stepping B patch when these figures were written.
-Release 1.0 waits for that build to end with SIGNOFF PASS at all four
-levels.
+in commit 2f63c3f, and two faults of `make signoff` under `make -j`
+(the IR sum ran ahead of the sign-off runs it reads, and `signoff`
+inherited the job server), fixed in commit c0341dc. In that build the
+partition (run tile-m1) and the stepping B partition (run tile-b8) give
+SIGNOFF PASS with 28 and 29 checks (setup +13.9 and +23.1 ps SS, hold
++12.1 and +10.6 ps FF), and their own checks pass. The top (run top-m1)
+was in its second ECO round when these figures were written, with setup
+at -26.9 ps SS after the first, which the final stage's threshold swaps
+are to recover. Release 1.0 waits for that build to end with SIGNOFF
+PASS at all four levels.
 
 `make handoff` wrote the views of both revisions from these databases
 (base: tile-f1 and top-f1; stepping B: tile-b7 and top-f1 on its views).
