@@ -187,10 +187,12 @@ Mean clock arrival, SS     656.4 ps        596.1 ps
 The worst path after the first round runs from ``u_disp_a`` through the
 dispatcher compare into ``u_fault_collector``. Two weak drivers take
 215 ps of it: an INVx1 in RVT with 15 fF of load (235 ps of slew) and a
-BUFx3 in LVT with 24 fF. Whether the swaps of the final stage recover
-the 32 ps needed had not been seen when this record was written, and a
-miss there would be a fault of the flow's top ECO rounds rather than of
-the design.
+BUFx3 in LVT with 24 fF. The final stage's choice of swaps was tried
+on the first round's database and its parasitics, in a scratch session
+outside the build: one round of 35 swaps took setup at SS from -26.9 ps
+to +33.7 ps (TNS 0), with hold at FF unchanged at -0.7 ps, which the
+second round repairs. The build's own final stage runs on the second
+round's database and decides the figures.
 
 6 State at 04:30 UTC
 ====================
