@@ -81,7 +81,7 @@ PASS at all four levels.
 
 `make handoff` wrote the views of both revisions from these databases
 (base: tile-f1 and top-f1; stepping B: tile-b7 and top-f1 on its views).
-CI (`.ci/run`) passed on a fresh clone of commit 272edbc with an empty
+CI (`.ci/run`) passed on a fresh clone of commit cdd6cd5 with an empty
 home.
 
 The targets of the specification are listed below against the measured
