@@ -194,7 +194,36 @@ to +33.7 ps (TNS 0), with hold at FF unchanged at -0.7 ps, which the
 second round repairs. The build's own final stage runs on the second
 round's database and decides the figures.
 
-6 State at 04:30 UTC
+6 Second ECO round of the top
+=============================
+
+The top's second round (9,415 s) repaired slew on 18 nets and hold at
+19 endpoints and changed 61 nets. Its detailed route stopped on a pin
+without an access point (DRT-1231), as in build f1, and the retry that
+routes that net's wires again started from 9,758 violations. Unlike
+build f1's, whose retry ended at 0, it stalled at about 680 from the
+fifth iteration to the 24th:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 680.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+   CutSpcTbl            0      0      0      0      1      0     22      0      4      0      0
+   Metal Spacing      134    300      0     18      0      2      0     10      0      0      0
+   Short                0     22      3     49      0      1      5     38      0      5     15
+
+The marker report of the round holds 676 markers. Every one lies in the
+west spine (x from 0.5 to 34.6 um), 381 of them have a supply rail as
+one source, and most of the signal nets named are the root nets of the
+clock gates of the dispatcher copies, the fault collector, the ring node
+and the retiming registers. The reroute stage took the 325 nets named by
+the markers and was routing them again from new guides at 06:10 UTC,
+with 921 violations at half of its first iteration. Why the retry
+stalled here and not in build f1 was not found in this session: the
+next step is to compare the placement of the spine's clock gates and of
+this round's new cells with the rails, beside the markers.
+
+7 State at 06:15 UTC
 ====================
 
 The listed states are those of the resumed build when this record was
@@ -207,7 +236,7 @@ Partition, sign-off (tile-m1)        SIGNOFF PASS, 28 checks
 Partition own checks, copies, reset  pass
 Stepping B partition (tile-b8)       SIGNOFF PASS, 29 checks
 Stepping B frozen and scan           pass
-Top (top-m1)                         ECO round 2 running
+Top (top-m1)                         reroute of 325 nets running
 Top sign-off, flat timing, IR sum    not run
 Scan of all 22 chains, top checks    not run
 Stepping B top, hand-off views       not run

@@ -83,6 +83,7 @@ tile-m1     tile_seq   ECO          +13.9          0         +12.1     0        
 tile-b8     tile_seq   ECO (B)      +23.1          0         +10.6     0           0      11,484
 top-m1      kanun_seq  routed       -5.5           -23.9     -10.9     0           0      69,984
 top-m1      kanun_seq  ECO round 1  -26.9          -271.8    -0.7      0           n/a    69,984
+top-m1      kanun_seq  ECO round 2  n/a            n/a       n/a       0           676    69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

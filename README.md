@@ -74,9 +74,11 @@ inherited the job server), fixed in commit c0341dc. In that build the
 partition (run tile-m1) and the stepping B partition (run tile-b8) give
 SIGNOFF PASS with 28 and 29 checks (setup +13.9 and +23.1 ps SS, hold
 +12.1 and +10.6 ps FF), and their own checks pass. The top (run top-m1)
-was in its second ECO round when these figures were written, with setup
-at -26.9 ps SS after the first, which the final stage's threshold swaps
-are to recover. Release 1.0 waits for that build to end with SIGNOFF
+left its first ECO round at -26.9 ps setup SS, which a trial of the
+final stage's threshold swaps recovered (+33.7 ps), and its second
+round ended with 676 router markers in the west spine, unlike build
+f1's. Those nets were being routed again when these figures were
+written. Release 1.0 waits for that build to end with SIGNOFF
 PASS at all four levels.
 
 `make handoff` wrote the views of both revisions from these databases
