@@ -218,10 +218,14 @@ one source, and most of the signal nets named are the root nets of the
 clock gates of the dispatcher copies, the fault collector, the ring node
 and the retiming registers. The reroute stage took the 325 nets named by
 the markers and was routing them again from new guides at 06:10 UTC,
-with 921 violations at half of its first iteration. Why the retry
-stalled here and not in build f1 was not found in this session: the
-next step is to compare the placement of the spine's clock gates and of
-this round's new cells with the rails, beside the markers.
+with 921 violations at half of its first iteration. At one marker read back from the database (an M1 spacing marker
+between VDD and the input of ``clkbuf_0_u_disp_a/_2964_``, a BUFx16f at
+the west edge), that buffer and the clock gate that drives it stand
+where the first round left them, so the marker comes from the new
+wiring rather than from a moved cell. Why the retry stalled here and
+not in build f1 was not found in this session. The next step is to
+compare each marker's wires with the first round's wiring of the same
+net.
 
 7 State at 06:15 UTC
 ====================
