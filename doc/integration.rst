@@ -376,30 +376,29 @@ corner with the workload's activity.
 14 What is not signed off
 =========================
 
-Both revisions pass sign-off at both levels (base: partition run
-tile-f1 and top run top-f1; stepping B: partition run tile-b7 and the
-base top on its views), as do flat timing and the drop sum. These runs
-were made stage by stage in one build folder, not by one ``make signoff``
-from a clean checkout, so release 1.0 is not made. The state of each
-item is listed below.
+Both revisions pass sign-off at both levels in release 1.0, commit
+c0341dc (base: partition run tile-m1 and top run top-m1; stepping B:
+partition run tile-b8 and the base top on its views), as do flat timing
+and the drop sum. All of them ran in one ``make signoff`` from a clean
+checkout of that commit. The state of each item is listed below.
 
 ========================================  ==========================================
-Item                                      State of the current databases
+Item                                      State in release 1.0
 ========================================  ==========================================
-Partition sign-off, base                  PASS (tile-f1): setup +39.4 ps SS, hold
-                                          +12.5 ps FF, worst slew 311.5 ps
-Top sign-off, base                        PASS (top-f1): setup +6.7 ps SS, hold
-                                          +5.2 ps FF, port skew 55.8 ps, clock-pin
-                                          slew 52.2 ps at TT
-Top static drop                           1.293% VDD, 1.840% VSS against 2.4%
-Sum of both drops                         1.707% VDD, 2.193% VSS against 3%
+Partition sign-off, base                  PASS (tile-m1): setup +13.9 ps SS, hold
+                                          +12.1 ps FF, worst slew 316.7 ps
+Top sign-off, base                        PASS (top-m1): setup +20.3 ps SS, hold
+                                          +3.3 ps FF, port skew 52.2 ps, clock-pin
+                                          slew 51.1 ps at TT
+Top static drop                           1.291% VDD, 1.834% VSS against 2.4%
+Sum of both drops                         1.709% VDD, 2.174% VSS against 3%
 Flat timing of both levels                passes in both modes at SS, TT and FF
-                                          (setup +6.7 ps SS, hold +5.2 ps FF)
-Stepping B partition                      PASS (tile-b7): setup +14.1 ps SS, hold
-                                          +12.3 ps FF, worst slew 297.2 ps, 36
-                                          logic cells added
-Stepping B top                            PASS (top-f1 on tile-b7's views): setup
-                                          +6.7 ps SS, hold +5.2 ps FF
+                                          (setup +13.9 ps SS, hold +3.3 ps FF)
+Stepping B partition                      PASS (tile-b8): setup +23.1 ps SS, hold
+                                          +10.6 ps FF, worst slew 316.8 ps, 20
+                                          cells added
+Stepping B top                            PASS (top-m1 on tile-b8's views): setup
+                                          +20.3 ps SS, hold +3.3 ps FF
 Own checks of the final databases         pass at both levels; 22 of 22 chains
                                           shift on the final netlists
 Hand-off views                            written by ``make handoff`` for both

@@ -214,38 +214,177 @@ fifth iteration to the 24th:
 
 The marker report of the round holds 676 markers. Every one lies in the
 west spine (x from 0.5 to 34.6 um), 381 of them have a supply rail as
-one source, and most of the signal nets named are the root nets of the
-clock gates of the dispatcher copies, the fault collector, the ring node
-and the retiming registers. The reroute stage took the 325 nets named by
-the markers and was routing them again from new guides at 06:10 UTC,
-with 921 violations at half of its first iteration. At one marker read back from the database (an M1 spacing marker
-between VDD and the input of ``clkbuf_0_u_disp_a/_2964_``, a BUFx16f at
-the west edge), that buffer and the clock gate that drives it stand
-where the first round left them, so the marker comes from the new
-wiring rather than from a moved cell. Why the retry stalled here and
-not in build f1 was not found in this session. The next step is to
-compare each marker's wires with the first round's wiring of the same
-net.
+one source, and every one names a signal net, most of them the root
+nets of the clock gates of the dispatcher copies, the fault collector,
+the ring node and the retiming registers. At one marker read back from
+the database (an M1 spacing marker between VDD and the input of
+``clkbuf_0_u_disp_a/_2964_``, a BUFx16f at the west edge), that buffer
+and the clock gate that drives it stand where the first round left
+them, so the marker does not come from a moved cell.
 
-7 State at 06:15 UTC
-====================
+The router's own counts point to the retry itself. The first attempt
+stopped on the pin while it was finishing the batch at 80% of its first
+iteration, with 676 violations. The retry runs in the same session, and
+its first iteration started from exactly that count, then rose to 9,758
+and came back to 676 at the 24th iteration, the figure of the report:
 
-The listed states are those of the resumed build when this record was
-written.
+.. code-block:: text
 
-===================================  ===================================
-Item                                 State
-===================================  ===================================
-Partition, sign-off (tile-m1)        SIGNOFF PASS, 28 checks
-Partition own checks, copies, reset  pass
-Stepping B partition (tile-b8)       SIGNOFF PASS, 29 checks
-Stepping B frozen and scan           pass
-Top (top-m1)                         reroute of 325 nets running
-Top sign-off, flat timing, IR sum    not run
-Scan of all 22 chains, top checks    not run
-Stepping B top, hand-off views       not run
-===================================  ===================================
+   [ERROR DRT-1231] Pin u_dma_retime3/dma_data\[84\]$_DFFE_PP_/SE does not have access point
+       Completing 80% with 676 violations.
+   eco: no access point on u_dma_retime3/dma_data\[84\]$_DFFE_PP_/SE, net net6660 routed again
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 676 violations.
+   ...
+   [INFO DRT-0195] Start 24th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 676.
 
-Release 1.0 is not made. Every sign-off item runs again when
-``make signoff`` is next called in this checkout, because the sign-off
-runs are not stages, while every finished stage is kept.
+The retry read neither the technology nor the design again (the log
+has no DRT-0149 or DRT-0150 line after the first attempt), so the
+router kept its design from the stopped attempt, and the retry most
+likely inherited that attempt's partial wires and markers and could not
+repair them. The stage did not show this directly. A DRC check of the
+round's database in a new session (``drt::check_drc`` over the spine)
+was tried twice outside the build. Both runs were stopped by the kernel
+for lack of memory while building the checker's region query (the
+second at 34 GB), so it gave no figure.
+
+7 Reroute and final stage of the top
+====================================
+
+The reroute stage reads the round's database in a new session, removes
+the wires of the 325 nets named by the markers, among them
+``clk_core`` and ``clk_ring`` between their ports and the root buffers,
+and routes them again from new guides. It took 3,649 s on eight threads
+and ended without a violation, as listed below.
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          1,555
+1          225
+2          108
+3          2
+4          0
+=========  ===========
+
+The final stage (105 s) timed the rerouted database with its extraction
+and chose one round of 35 threshold swaps, the same count as the trial
+on the first round's database. Its figures are shown below.
+
+=========================  ==============  ==============
+Top, extracted             Before swaps    After swaps
+=========================  ==============  ==============
+Setup, func SS             -25.2 ps        +28.2 ps
+Setup TNS, func SS         -253.8 ps       0
+Hold, func FF              +3.3 ps         +3.3 ps
+Mean clock arrival, SS     598.5 ps        598.5 ps
+=========================  ==============  ==============
+
+The scan shift simulation then passed on the final databases for all
+22 chains: the partition's four (730 and 731 flops) and the top's 18,
+of which 16 run through the placed partitions and two of 1,833 flops
+through the spine.
+
+The retry in the ECO rounds stays as it is in this build, since its
+script is an input of the partition's ECO rounds as well and the build
+is held to one commit. A retry that writes the database and routes in a
+new session, as the reroute stage does, is the fix that follows from
+this record, and it is listed as open.
+
+8 Result of the build
+=====================
+
+``make -j3 signoff SIGNOFF_CORES=4`` was run once more in the same
+checkout at commit c0341dc, from 06:37 UTC. It kept every finished
+stage, since no stage input had changed, ran the top's reroute, final
+stage and GDS, the stepping B top and the hand-off views, and ran every
+sign-off item again. It ended at 08:48 UTC with this summary:
+
+.. code-block:: text
+
+   # ---------------------------------------------------------------- sign-off summary
+   PASS tile_seq-final
+   PASS tile_seq-views
+   PASS kanun_seq-final
+   PASS signoff-tile_seq
+   PASS signoff-kanun_seq
+   PASS flat-timing
+   PASS ir-sum
+   PASS scan-final
+   PASS xcheck
+   PASS copies
+   PASS tile_seq-checks-final
+   PASS kanun_seq-checks-final
+   PASS tile_seq_b
+   PASS tile_seq_b-frozen
+   PASS tile_seq_b-scan
+   PASS kanun_seq_b
+   PASS kanun_seq_b-frozen
+   PASS signoff-tile_seq_b
+   PASS signoff-kanun_seq_b
+   PASS handoff
+   PASS tile_seq verdict SIGNOFF PASS
+   PASS kanun_seq verdict SIGNOFF PASS
+   PASS tile_seq_b verdict SIGNOFF PASS
+   PASS kanun_seq_b verdict SIGNOFF PASS
+   0 failed
+
+The verdict lines of the four sign-off runs are these:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kanun_seq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kanun_seq_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures of the sign-off reports are compared below with those of
+build f1. The top of stepping B is the base top's database timed on the
+stepping B partition's views, and its figures equal the base top's.
+
+=========================  ==============  ==============  ==============
+Figure                     top-f1          top-m1          top-m1 on B
+=========================  ==============  ==============  ==============
+Verdict                    PASS, 29        PASS, 29        PASS, 30
+Setup, func SS             +6.7 ps         +20.3 ps        +20.3 ps
+Hold, func FF              +5.2 ps         +3.3 ps         +3.3 ps
+Worst slew, SS             289.5 ps        302.9 ps        302.9 ps
+Port skew, func SS         55.8 ps         52.2 ps         52.2 ps
+Clock-pin slew, TT         52.2 ps         51.1 ps         51.1 ps
+Static IR drop, VDD        1.293 %         1.291 %         1.291 %
+Static IR drop, VSS        1.840 %         1.834 %         1.834 %
+Router violations          0               0               0
+=========================  ==============  ==============  ==============
+
+The worst setup path of the top runs from the input ``dma_valid`` into
+``u_dma_steer.ready`` (+20.3 ps), and the worst hold path at FF
+(+3.3 ps) is a scan connection between two registers of the DMA
+steering (``write_data[96]`` to ``write_data[97]``). The project's own
+scripts gave the figures below.
+
+===============================  ===========================================
+Script                           Result
+===============================  ===========================================
+Flat timing, func                setup +13.9 ps SS, hold +3.3 ps FF, 0 failing
+Flat timing, shift               setup +344.3 ps SS, hold +3.3 ps FF, 0 failing
+IR sum                           VDD 1.709 %, VSS 2.174 % (limit 3 %)
+Scan shift simulation            22 of 22 chains
+Top checks, final database       27 passed (SLVT 15.1 %, channels 11.136 um)
+Partition checks, final          passed (SLVT 11.4 %, utilization 56.4 %)
+Copy registers, four-state       passed
+===============================  ===========================================
+
+Build g1 ran from an empty build folder at commit a59bddb and was
+resumed at commits 2f63c3f and c0341dc after its faults and the session
+stops. Commit 2f63c3f changed the stepping B scripts in ``eco/`` before
+any stepping B stage of this build had run, and the make files, which
+are no stage inputs. No later commit changed a stage input. Each kept
+stage is therefore the one that commit c0341dc builds, and every item
+of the summary above ran at c0341dc. Release 1.0 is that commit.
+``runs/signoff.csv`` was written by the sign-off runs' ``--record`` in
+this build.
+
+The retry of an ECO round's detailed route in the same router session
+(section 6) stays open as a weakness of the flow. In this build the
+reroute stage that follows the rounds cleared what it left.

@@ -84,6 +84,8 @@ tile-b8     tile_seq   ECO (B)      +23.1          0         +10.6     0        
 top-m1      kanun_seq  routed       -5.5           -23.9     -10.9     0           0      69,984
 top-m1      kanun_seq  ECO round 1  -26.9          -271.8    -0.7      0           n/a    69,984
 top-m1      kanun_seq  ECO round 2  n/a            n/a       n/a       0           676    69,984
+top-m1      kanun_seq  reroute      n/a            n/a       n/a       0           0      69,984
+top-m1      kanun_seq  final        +20.3          0         +3.3      0           0      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -113,5 +115,5 @@ Record                     Runs
 ``kanun_seq-c10.rst``      top-c10 to top-c12: reroute at u_tile2's pin corner
 ``tile_seq-e16.rst``       tile-e16, tile-e17: long-net buffers around the macro row
 ``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
-``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, in progress
+``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, release 1.0
 =========================  ===================================================

@@ -2,64 +2,64 @@ name,figure,value
 kanun_seq,bench_cmd_rate_pct,99.21
 kanun_seq,bench_dma_rate_pct,100
 kanun_seq,bench_read_rate_pct,99.21
-kanun_seq,cell_area_um2,3377.73
+kanun_seq,cell_area_um2,3364.36
 kanun_seq,core_area_um2,69276
 kanun_seq,die_area_um2,69984
 kanun_seq,excepted_endpoints,353
 kanun_seq,exceptions,16
-kanun_seq,hold_slack_ns,0.005204
+kanun_seq,hold_slack_ns,0.003346
 kanun_seq,max_delays_ns,13.475
 kanun_seq,period_ns,1.25
-kanun_seq,power_mw,146.813
-kanun_seq,setup_slack_ns,0.006676
+kanun_seq,power_mw,146.359
+kanun_seq,setup_slack_ns,0.020324
 kanun_seq,synth_cells,16373
 kanun_seq,timed_endpoints,22972
-kanun_seq,wire_length_um,405136
+kanun_seq,wire_length_um,398735
 kanun_seq_b,bench_cmd_rate_pct,99.21
 kanun_seq_b,bench_dma_rate_pct,100
 kanun_seq_b,bench_read_rate_pct,99.21
-kanun_seq_b,cell_area_um2,3377.73
+kanun_seq_b,cell_area_um2,3364.36
 kanun_seq_b,core_area_um2,69276
 kanun_seq_b,die_area_um2,69984
 kanun_seq_b,excepted_endpoints,353
 kanun_seq_b,exceptions,16
-kanun_seq_b,hold_slack_ns,0.005204
+kanun_seq_b,hold_slack_ns,0.003346
 kanun_seq_b,max_delays_ns,13.475
 kanun_seq_b,period_ns,1.25
-kanun_seq_b,power_mw,146.851
-kanun_seq_b,setup_slack_ns,0.006676
+kanun_seq_b,power_mw,146.393
+kanun_seq_b,setup_slack_ns,0.020324
 kanun_seq_b,synth_cells,16373
 kanun_seq_b,timed_endpoints,22972
 kanun_seq_b,top_cells_changed,0
-kanun_seq_b,wire_length_um,405136
+kanun_seq_b,wire_length_um,398735
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21
-tile_seq,cell_area_um2,2651.97
+tile_seq,cell_area_um2,2606.71
 tile_seq,core_area_um2,11483.8
 tile_seq,die_area_um2,12011.1
 tile_seq,excepted_endpoints,0
 tile_seq,exceptions,1
-tile_seq,hold_slack_ns,0.012507
+tile_seq,hold_slack_ns,0.012089
 tile_seq,period_ns,1.25
-tile_seq,power_mw,32.1832
-tile_seq,setup_slack_ns,0.039387
+tile_seq,power_mw,32.156
+tile_seq,setup_slack_ns,0.013861
 tile_seq,synth_cells,13871
 tile_seq,timed_endpoints,16043
-tile_seq,wire_length_um,215120
+tile_seq,wire_length_um,211022
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21
-tile_seq_b,cell_area_um2,2657.19
+tile_seq_b,cell_area_um2,2609.95
 tile_seq_b,core_area_um2,11483.8
 tile_seq_b,die_area_um2,12011.1
-tile_seq_b,eco_cells,36
+tile_seq_b,eco_cells,20
 tile_seq_b,excepted_endpoints,0
 tile_seq_b,exceptions,1
-tile_seq_b,hold_slack_ns,0.012259
+tile_seq_b,hold_slack_ns,0.010628
 tile_seq_b,period_ns,1.25
-tile_seq_b,power_mw,32.1928
-tile_seq_b,setup_slack_ns,0.014067
+tile_seq_b,power_mw,32.1645
+tile_seq_b,setup_slack_ns,0.023124
 tile_seq_b,synth_cells,13877
 tile_seq_b,timed_endpoints,16073
-tile_seq_b,wire_length_um,215023
+tile_seq_b,wire_length_um,211228
