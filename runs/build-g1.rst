@@ -388,3 +388,47 @@ this build.
 The retry of an ECO round's detailed route in the same router session
 (section 6) stays open as a weakness of the flow. In this build the
 reroute stage that follows the rounds cleared what it left.
+
+9 Partition setup margin against build f1
+=========================================
+
+The partition signed off with +13.9 ps of setup slack at SS in this
+build against +39.4 ps in build f1, from the same scripts. The final
+stage's own timing of both builds, before and after its threshold
+swaps, shows where the difference lies:
+
+==========================  ==============  ==============
+Partition, final stage      tile-f1         tile-m1
+==========================  ==============  ==============
+Setup SS, before swaps      -6.7 ps         +13.9 ps
+Cells swapped               14              0
+Clock leaf buffers swapped  10              0
+Setup SS, after swaps       +39.4 ps        +13.9 ps
+Hold FF                     +11.1 ps        +11.3 ps
+==========================  ==============  ==============
+
+The swaps run only where setup is missed. Build f1 missed by 6.7 ps
+and its swaps moved the worst registers to LVT, among them the compare
+register ``u_cmp/issue_valid``, which gained more than the miss. Build
+g1 met setup before the swaps, so none was made. The worst path of
+tile-m1 runs from copy A's window (``u_window.parity[3]``) into that
+register. In tile-f1 the worst path into the same register starts at
+``u_window.parity[2]``, and its data arrives at almost the same time
+(1.4211 ns against 1.4207 ns), so the slack differs at the capture side
+only:
+
+==========================  ==============  ==============
+``u_cmp/issue_valid``       tile-f1         tile-m1
+==========================  ==============  ==============
+Cell                        SDFHx1, LVT     SDFHx1, RVT
+Library setup time          23.4 ps         35.3 ps
+Capture clock arrival       1.5215 ns       1.5024 ns
+Slack                       +44.2 ps        +13.9 ps
+==========================  ==============  ==============
+
+The 19 ps of earlier capture clock come from the first buffers of the
+partition's register tree (``delaybuf_11``, ``delaybuf_12``,
+``clkbuf_regs_0``), whose loads and wires differ since the two builds'
+clock trees parted at the clock tree stage. The smaller margin is
+therefore not a loss of the build: before the swaps, tile-m1 is 20.6 ps
+better than tile-f1.
