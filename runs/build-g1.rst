@@ -432,3 +432,38 @@ partition's register tree (``delaybuf_11``, ``delaybuf_12``,
 clock trees parted at the clock tree stage. The smaller margin is
 therefore not a loss of the build: before the swaps, tile-m1 is 20.6 ps
 better than tile-f1.
+
+10 Parasitics of the stepping B cells in the flow's own timing
+==============================================================
+
+The flow's own timing of the stepping B partition (its ECO rounds, the
+slew stage, the final stage and the views) warns on every SPEF read
+that 34 nets and the pins of the new cells are not found, for example:
+
+.. code-block:: text
+
+   [WARNING STA-1650] .../stepb/tile_seq/6_final.spef line 83989, net u_read_check/u_refusal/stepb_net_6 not found.
+   [WARNING STA-1648] .../stepb/tile_seq/6_final.spef line 126564, instance u_read_check/u_refusal/stepb_20:B not found.
+
+The patch script creates the cells and nets of the new refusal logic in
+the partition's top module with names that contain the hierarchy
+divider. The SPEF reader splits such a name at the divider and looks
+for a module instance ``u_refusal`` inside ``u_read_check``, which the
+base database does not have, so those 34 nets are timed without their
+wires. In a session outside the build, the names in the SPEF were
+escaped in two ways (``u_read_check\/u_refusal\/...`` and
+``u_read_check/u_refusal\/...``), and the reader still found none of
+them (597 warnings in each case, as with the SPEF as written).
+
+The same session gave the effect. The worst path through the new cells
+at SS, from ``rst_n`` into ``u_read_check/u_refusal/refused_a``, has
++411.2 ps of slack without the wires of those nets, and the read valid
+output leaves from its east register ``u_east.tile_rd_valid``, so no
+output arc of the stepping B views passes through the new cells. The
+sign-off of stepping B extracts on its own and reports every one of the
+17,670 loaded nets annotated at SS, TT and FF.
+
+The fix is to create the new cells and nets inside the read check's
+module, under a module instance for the refusal logic, or to name them
+without the divider. It changes the stepping B patch stage and every
+stage after it, so it was not made in this build, and it stays open.
