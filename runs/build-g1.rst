@@ -467,3 +467,20 @@ The fix is to create the new cells and nets inside the read check's
 module, under a module instance for the refusal logic, or to name them
 without the divider. It changes the stepping B patch stage and every
 stage after it, so it was not made in this build, and it stays open.
+
+11 Pictures
+===========
+
+The pictures in ``runs/`` were drawn from the databases of this build
+by the make targets below and reduced to 32 colours.
+
+==============================  ======================================  ==========================
+Picture                         Target                                  Database (run)
+==============================  ======================================  ==========================
+``tile_seq_place.png``          ``make tile_seq-picture``               4_place (tile-m1)
+``tile_seq_route.png``          ``make tile_seq-route-picture``         6_final (tile-m1)
+``tile_seq_floorplan.png``      ``make tile_seq-floorplan-picture``     6_final (tile-m1)
+``kanun_seq_place.png``         ``make kanun_seq-picture``              4_place (top-m1)
+``kanun_seq_route.png``         ``make kanun_seq-route-picture``        6_final (top-m1)
+``kanun_seq_floorplan.png``     ``make kanun_seq-floorplan-picture``    6_final (top-m1)
+==============================  ======================================  ==========================

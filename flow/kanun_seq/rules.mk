@@ -17,7 +17,7 @@ TILE_SEQ_VIEW_FILES = $(TILE_SEQ_VIEWS)/tile_seq.lef $(TILE_SEQ_VIEWS)/tile_seq_
                       $(TILE_SEQ_VIEWS)/tile_seq_tt.lib $(TILE_SEQ_VIEWS)/tile_seq_ff.lib
 
 .PHONY: kanun_seq-synth kanun_seq-platform kanun_seq-views kanun_seq-floorplan
-.PHONY: kanun_seq-pdn kanun_seq-place kanun_seq-picture kanun_seq-floorplan-picture
+.PHONY: kanun_seq-pdn kanun_seq-place kanun_seq-picture kanun_seq-floorplan-picture kanun_seq-route-picture
 
 # The partition enters synthesis as a black box with its RTL's ports. ORFS
 # stops at the netlist, since its database would need the partition's LEF.
@@ -77,6 +77,11 @@ kanun_seq-picture: kanun_seq-place
 	DATABASE=$(KANUN_SEQ_BUILD)/4_place.odb PICTURE=$(KANUN_SEQ_BUILD)/kanun_seq_place.png PICTURE_WIDTH=240 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl \
 	  > $(KANUN_SEQ_BUILD)/logs/picture.log 2>&1
+
+kanun_seq-route-picture: kanun_seq-final
+	DATABASE=$(KANUN_SEQ_BUILD)/6_final.odb PICTURE=$(KANUN_SEQ_BUILD)/kanun_seq_route.png PICTURE_WIDTH=240 \
+	  PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit \
+	  $(FLOW_DIR)/scripts/picture.tcl > $(KANUN_SEQ_BUILD)/logs/route_picture.log 2>&1
 
 # Macros, fences, pins and cells of the final database, without any wire
 kanun_seq-floorplan-picture: kanun_seq-final
