@@ -35,8 +35,9 @@ folder and was resumed in the same folder after session stops, with
 every finished stage kept because its inputs were unchanged and every
 sign-off item run again at c0341dc. The RTL is frozen at commit 2a05b80,
 and stepping B is a patch set in `eco/` that make applies to copies
-under `build/stepb/`. Later commits change only the README and the
-records.
+under `build/stepb/`. Later commits change the README, the records and
+pictures, and one picture target of the make rules, none of which is an
+input of a stage.
 
 - `tile_seq`, run tile-m1: SIGNOFF PASS, 28 checks pass: slack in both
   modes at every corner (setup +13.9 ps SS, hold +12.1 ps FF),
@@ -67,12 +68,21 @@ records.
 `signoff/pending` is empty. `make handoff`, an item of `make signoff`,
 wrote the views of both revisions from the databases of build g1.
 
-One weakness of the flow is known and open. When the detailed route of
-an ECO round stops on a pin without an access point (DRT-1231), the
-round routes again in the same router session. In build g1 the top's
-second round ended that way with 676 markers, and the reroute stage,
-which starts a new session, cleared them all (`runs/build-g1.rst`,
-sections 6 and 7).
+Three weaknesses of the flow are known and open. None of them affects a
+sign-off figure above.
+
+- When the detailed route of an ECO round stops on a pin without an
+  access point (DRT-1231), the round routes again in the same router
+  session. In build g1 the top's second round ended that way with 676
+  markers, and the reroute stage, which starts a new session, cleared
+  them all (`runs/build-g1.rst`, sections 6 and 7).
+- The flow's own timing of stepping B reads no wires for the 34 nets of
+  the new refusal cells, whose names the SPEF reader splits at the
+  hierarchy divider. The worst path through them has +411.2 ps at SS,
+  and sign-off extracts every net itself (section 10 of that record).
+- The stepping B scripts `eco/tile_seq_b.tcl` and
+  `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
+  `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
