@@ -84,6 +84,10 @@ sign-off figure above.
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
+CI (`.ci/run`) passed on a fresh clone of commit 0f9e5bc with an empty
+home, in 28 minutes on this machine. Later commits change only the
+README.
+
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
 levels. Its figures are kept in the records.
