@@ -145,8 +145,13 @@ reason = "acknowledge of the access, into the two-stage sync_bit u_ring_node.u_a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.u_core_sync.stage2"]
-reason = "synchronized core reset, seen by the ring node through the two-stage sync_bit u_ring_node.u_core_sync so that it answers with the error flag while the core is in reset"
+from   = ["u_core_regs.ring_ready"]
+reason = "core side ready for ring accesses, low from a core reset until the ring side has seen it, into the two-stage sync_bit u_ring_node.u_core_sync so that the ring node answers with the error flag meanwhile"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_down"]
+reason = "ring side has seen the core not ready, into the two-stage sync_bit u_core_regs.u_down_sync. The core side becomes ready again only after it"
 
 [[crossing]]
 scheme = "qualified"

@@ -12,6 +12,8 @@ module core_regs (
     input  wire [15:0] ring_wdata,
     output reg         ring_ack,
     output reg  [15:0] ring_rdata,
+    input  wire        ring_core_down,
+    output reg         ring_ready,
 
     input  wire        dispatcher_busy,
     input  wire        dispatcher_done,
@@ -76,6 +78,7 @@ module core_regs (
     reg [15:0] tile_corrected_value;
 
     wire       request_seen;
+    wire       down_seen;
     wire       access;
     wire       write_access;
     wire [2:0] write_target;
@@ -97,8 +100,26 @@ module core_regs (
         .q     (request_seen)
     );
 
+    sync_bit u_down_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (ring_core_down),
+        .q     (down_seen)
+    );
+
+    // After a reset, accesses wait until the ring side has seen the core
+    // down and its request is low. A request still high from before the
+    // reset was answered with the error flag and must not be carried out.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ring_ready <= 1'b0;
+        end else if (down_seen && !request_seen) begin
+            ring_ready <= 1'b1;
+        end
+    end
+
     // Address and write data are held by the ring side while the request is high
-    assign access = request_seen & !ring_ack;
+    assign access = request_seen & !ring_ack & ring_ready;
     assign write_access = access & ring_write;
 
     always @(posedge clk) begin

@@ -19,6 +19,7 @@ module dispatcher (
     input  wire        request_pending,
     input  wire [1:0]  request_tile,
     input  wire [5:0]  request_index,
+    input  wire        request_clear,
 
     input  wire        desc_valid,
     input  wire [63:0] desc_low,
@@ -341,10 +342,17 @@ module dispatcher (
             replay_state <= REPLAY_STOP;
         end else begin
             case (replay_state)
+                // A tile that has started no layer has no record to read, so
+                // its replay is sent at once and only clears the tile's stop
                 REPLAY_IDLE: begin
                     if (request_pending) begin
                         replay_tile <= request_tile;
-                        replay_state <= REPLAY_RECORD;
+                        if (request_clear) begin
+                            replay_bad <= 1'b0;
+                            replay_state <= REPLAY_SEND;
+                        end else begin
+                            replay_state <= REPLAY_RECORD;
+                        end
                     end
                 end
                 REPLAY_RECORD: begin
@@ -413,7 +421,7 @@ module dispatcher (
             checkpoint_read <= 1'b0;
             if ((replay_state == REPLAY_IDLE) && request_pending && !halt) begin
                 replay_take <= 1'b1;
-                checkpoint_read <= 1'b1;
+                checkpoint_read <= !request_clear;
                 checkpoint_read_index <= request_index;
             end
         end

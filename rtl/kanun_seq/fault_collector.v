@@ -38,6 +38,7 @@ module fault_collector (
     output reg         replay_pending,
     output reg  [1:0]  replay_tile,
     output reg  [5:0]  replay_index,
+    output reg         replay_clear,
     input  wire        replay_take,
     input  wire [3:0]  replay_sent,
     output reg  [31:0] completed,
@@ -106,11 +107,16 @@ module fault_collector (
     reg         request_outstanding;
     reg         request_replayed;
     reg         request_started_any;
+    reg  [7:0]  request_started;
+    reg  [7:0]  request_completed;
     reg  [7:0]  request_record_layer;
 
     wire        evaluate;
     wire        no_layer;
     wire        replayable;
+    wire [7:0]  request_open;
+    wire [7:0]  request_newer;
+    wire        request_complete;
     wire        accept;
     wire        refuse;
     wire [3:0]  record_release;
@@ -365,12 +371,16 @@ module fault_collector (
         request_outstanding = 1'b0;
         request_replayed = 1'b0;
         request_started_any = 1'b0;
+        request_started = 8'd0;
+        request_completed = 8'd0;
         request_record_layer = 8'd0;
         for (t = 0; t < 4; t = t + 1) begin
             if (request_tile == t[1:0]) begin
                 request_outstanding = unfinished[t];
                 request_replayed = replayed[t];
                 request_started_any = started_any[t];
+                request_started = started[t * 8 +: 8];
+                request_completed = completed[t * 8 +: 8];
                 request_record_layer = record_layer[t * 8 +: 8];
             end
         end
@@ -382,8 +392,15 @@ module fault_collector (
     assign evaluate = request_seen & !si_replay_ack & !replay_pending;
     assign no_layer = !request_started_any;
     assign replayable = request_outstanding & !request_replayed & (request_record_layer == request_layer);
-    assign accept = evaluate & !no_layer & replayable;
+    assign accept = evaluate & replayable;
     assign refuse = evaluate & !accept;
+
+    // Layers complete in order and at most two are open, so the named layer
+    // is complete when fewer layers are open than were started after it.
+    // The counts hold still here, because the tile's fault holds completion.
+    assign request_open = request_started - request_completed;
+    assign request_newer = request_started - 8'd1 - request_layer;
+    assign request_complete = no_layer | (request_open <= request_newer);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -395,6 +412,7 @@ module fault_collector (
             replay_pending <= 1'b0;
             replay_tile <= 2'd0;
             replay_index <= 6'd0;
+            replay_clear <= 1'b0;
         end else begin
             request_seen <= si_replay_req;
             request_tile <= si_replay_tile;
@@ -402,10 +420,10 @@ module fault_collector (
 
             if (evaluate) begin
                 si_replay_ack <= 1'b1;
-                if (no_layer) begin
-                    si_replay_status <= 2'd2;
-                end else if (replayable) begin
+                if (replayable) begin
                     si_replay_status <= 2'd0;
+                end else if (no_layer) begin
+                    si_replay_status <= 2'd2;
                 end else begin
                     si_replay_status <= 2'd1;
                 end
@@ -418,6 +436,7 @@ module fault_collector (
                 replay_pending <= !dispatcher_stopped;
                 replay_tile <= request_tile;
                 replay_index <= request_layer[5:0];
+                replay_clear <= no_layer;
             end else if (replay_take || dispatcher_stopped) begin
                 replay_pending <= 1'b0;
             end
@@ -460,7 +479,8 @@ module fault_collector (
 
     // Persistent marking lasts until the replayed layer completes. A later
     // replay of a newer layer leaves the marked layer in place while it is
-    // incomplete, since the partition ignores that replay.
+    // incomplete, since the partition ignores that replay. A replay of a
+    // completed layer runs nothing and marks nothing.
     always @(posedge clk) begin : persistent_mark
         integer t;
         reg     marked_done;
@@ -472,7 +492,7 @@ module fault_collector (
             for (t = 0; t < 4; t = t + 1) begin
                 marked_done = layer_done[t] && (completed[t * 8 +: 8] == replay_active_layer[t * 8 +: 8]);
                 older_request = (request_layer == replay_active_layer[t * 8 +: 8] - 8'd1);
-                if (accept && (request_tile == t[1:0])) begin
+                if (accept && !request_complete && (request_tile == t[1:0])) begin
                     replay_active[t] <= 1'b1;
                     if (!replay_active[t] || marked_done || older_request) begin
                         replay_active_layer[t * 8 +: 8] <= request_layer;

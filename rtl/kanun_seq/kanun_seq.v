@@ -232,6 +232,7 @@ module kanun_seq (
     wire         replay_pending;
     wire [1:0]   replay_tile;
     wire [5:0]   replay_index;
+    wire         replay_clear;
     wire [31:0]  completed;
     wire [15:0]  first_fault;
     wire         first_fault_valid;
@@ -268,6 +269,8 @@ module kanun_seq (
     wire [7:0]   ring_addr;
     wire [15:0]  ring_wdata;
     wire         ring_ack;
+    wire         ring_core_down;
+    wire         ring_core_ready;
     wire [15:0]  ring_rdata;
 
     // ------------------------------------------------------------------
@@ -507,6 +510,7 @@ module kanun_seq (
         .request_pending        (replay_pending),
         .request_tile           (replay_tile),
         .request_index          (replay_index),
+        .request_clear          (replay_clear),
         .desc_valid             (desc_read_valid),
         .desc_low               (desc_read_low),
         .desc_high              (desc_read_high),
@@ -553,6 +557,7 @@ module kanun_seq (
         .request_pending        (replay_pending),
         .request_tile           (replay_tile),
         .request_index          (replay_index),
+        .request_clear          (replay_clear),
         .desc_valid             (desc_read_valid),
         .desc_low               (desc_read_low),
         .desc_high              (desc_read_high),
@@ -897,6 +902,7 @@ module kanun_seq (
         .replay_pending       (replay_pending),
         .replay_tile          (replay_tile),
         .replay_index         (replay_index),
+        .replay_clear         (replay_clear),
         .replay_take          (dispatch_replay_take),
         .replay_sent          (dispatch_replay),
         .completed            (completed),
@@ -919,7 +925,8 @@ module kanun_seq (
     ring_node u_ring_node (
         .clk            (clk_ring),
         .rst_n          (ring_rst_n),
-        .core_rst_n     (core_rst_n),
+        .core_ready     (ring_core_ready),
+        .core_down      (ring_core_down),
         .ring_in_data   (ring_in_data),
         .ring_in_frame  (ring_in_frame),
         .ring_out_data  (ring_out_data),
@@ -941,6 +948,8 @@ module kanun_seq (
         .ring_wdata             (ring_wdata),
         .ring_ack               (ring_ack),
         .ring_rdata             (ring_rdata),
+        .ring_core_down         (ring_core_down),
+        .ring_ready             (ring_core_ready),
         .dispatcher_busy        (dispatch_busy),
         .dispatcher_done        (dispatch_done),
         .dispatcher_stopped     (dispatch_stopped | dispatch_mismatch),

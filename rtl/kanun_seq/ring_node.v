@@ -5,7 +5,8 @@
 module ring_node (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        core_rst_n,
+    input  wire        core_ready,
+    output reg         core_down,
 
     input  wire [15:0] ring_in_data,
     input  wire        ring_in_frame,
@@ -84,9 +85,20 @@ module ring_node (
     sync_bit u_core_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (core_rst_n),
+        .d     (core_ready),
         .q     (core_alive)
     );
+
+    // The core side stays not ready after its reset until it sees this
+    // flag, so a core reset shorter than a ring cycle is never missed. The
+    // request is already low whenever the flag is set.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            core_down <= 1'b1;
+        end else begin
+            core_down <= !core_alive;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Frame tracking

@@ -66,6 +66,7 @@ module tile_bank_ctrl (
     output wire        control_stop_next,
     output reg         flush,
     output reg         restart,
+    output reg         rerun,
 
     // Banks
     output wire        fill_write,
@@ -92,6 +93,7 @@ module tile_bank_ctrl (
     localparam [1:0] FILL_OPEN    = 2'd2;
     localparam [1:0] FILL_CLOSED  = 2'd3;
 
+    localparam [2:0] INJECT_FIRST = 3'd4;
     localparam [2:0] INJECT_LOOPS = 3'd7;
 
     reg         read_bank;
@@ -110,6 +112,7 @@ module tile_bank_ctrl (
     reg         hold;
     reg         late_stop;
     reg         replay_active;
+    reg         replay_run;
     reg  [3:0]  fault_count;
 
     reg         armed_valid_next;
@@ -141,6 +144,7 @@ module tile_bank_ctrl (
 
     wire [5:0]  fault_kind;
     wire        fault_any;
+    wire        run_parity_next;
     wire        late_read;
     wire        release_match;
     wire        hold_next;
@@ -157,8 +161,10 @@ module tile_bank_ctrl (
                           || (armed_valid && armed_resumed && (ctl_bank == armed_bank));
     assign replay_load     = ctl_replay && !replay_absorbed;
 
-    // A replay of the previous layer puts the running layer back in the armed slot
-    assign late_replay    = replay_load && (ctl_bank != read_bank);
+    // A replay of the previous layer puts the running layer back in the armed
+    // slot. With no running layer the bank field is not used, because such a
+    // replay runs nothing.
+    assign late_replay    = replay_load && run_active && (ctl_bank != read_bank);
     assign armed_load     = ctl_arm || late_replay;
     assign armed_loops_in = (late_replay ? layer_loops : ctl_loops) ^ {7'd0, loops_inject_pending};
     assign armed_conflict = (armed_bank == read_bank);
@@ -187,7 +193,7 @@ module tile_bank_ctrl (
             armed_check          <= 8'd0;
         end else begin
             armed_valid          <= armed_valid_next;
-            loops_inject_pending <= (inject_kind == INJECT_LOOPS) || (loops_inject_pending && !armed_load);
+            loops_inject_pending <= (inject_kind == INJECT_LOOPS) || (loops_inject_pending && !armed_load && (inject_kind < INJECT_FIRST));
             if (armed_load) begin
                 armed_resumed <= late_replay;
                 armed_base    <= late_replay ? layer_base  : ctl_base;
@@ -287,7 +293,7 @@ module tile_bank_ctrl (
             prev_active <= 1'b0;
         end else begin
             prev_active <= prev_active_next;
-            if (restart) begin
+            if (rerun) begin
                 run_active <= 1'b1;
                 run_issued <= layer_empty && !arm_error;
             end else if (swap) begin
@@ -316,15 +322,24 @@ module tile_bank_ctrl (
 
     assign replay_active_next = replay_load || (replay_active && !restart);
 
+    // A replay that finds no running layer, before the first layer or after
+    // the running one has completed, only clears the stop. Running a
+    // completed layer again would give it a second done pulse.
     always @(posedge clk) begin
         if (!rst_n) begin
             replay_active <= 1'b0;
+            replay_run    <= 1'b0;
             flush         <= 1'b0;
             restart       <= 1'b0;
+            rerun         <= 1'b0;
         end else begin
             replay_active <= replay_active_next;
             flush         <= replay_load;
             restart       <= restart_now;
+            rerun         <= restart_now && replay_run;
+            if (replay_load) begin
+                replay_run <= run_active;
+            end
         end
     end
 
@@ -418,7 +433,11 @@ module tile_bank_ctrl (
                          result_valid && result_crc_fault,
                          lockstep_event};
     assign fault_any  = |fault_kind;
-    assign late_read  = result_valid && result_mismatch && (result_parity != run_parity);
+
+    // A read checked in the swap cycle belongs to the layer that becomes the
+    // previous one, so its fault leaves with the start pulse and is marked late
+    assign run_parity_next = run_parity ^ swap;
+    assign late_read       = result_valid && result_mismatch && (result_parity != run_parity_next);
 
     // Between the restart of a late replay and the swap back to the put-back
     // layer, the running layer is the one before the last layer started

@@ -25,10 +25,16 @@ module tile_cmd_buffer (
     reg        double_pending;
     reg        address_pending;
     reg  [1:0] data_flip;
+    wire       inject_new;
+    wire       keep;
     wire [6:0] macro_addr;
     wire [63:0] macro_data;
 
-    // Injections wait for the next read
+    // One injection of kinds 4 to 7 is pending at a time, and a new one
+    // replaces it, so two never act on the same read
+    assign inject_new = (inject_kind >= INJECT_DATA_SINGLE);
+    assign keep       = !read_valid && !inject_new;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             single_pending  <= 1'b0;
@@ -36,9 +42,9 @@ module tile_cmd_buffer (
             address_pending <= 1'b0;
             data_flip       <= 2'b00;
         end else begin
-            single_pending  <= (single_pending  && !read_valid) || (inject_kind == INJECT_DATA_SINGLE);
-            double_pending  <= (double_pending  && !read_valid) || (inject_kind == INJECT_DATA_DOUBLE);
-            address_pending <= (address_pending && !read_valid) || (inject_kind == INJECT_ADDRESS);
+            single_pending  <= (single_pending  && keep) || (inject_kind == INJECT_DATA_SINGLE);
+            double_pending  <= (double_pending  && keep) || (inject_kind == INJECT_DATA_DOUBLE);
+            address_pending <= (address_pending && keep) || (inject_kind == INJECT_ADDRESS);
             data_flip[0]    <= read_valid && (single_pending || double_pending);
             data_flip[1]    <= read_valid && double_pending;
         end

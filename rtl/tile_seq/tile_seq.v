@@ -95,6 +95,7 @@ module tile_seq #(
     wire         control_stop_next;
     wire         flush;
     wire         restart;
+    wire         rerun;
     wire         stop;
 
     // Sequencer copies
@@ -239,6 +240,7 @@ module tile_seq #(
         .stop            (stop),
         .flush           (flush),
         .restart         (restart),
+        .rerun           (rerun),
         .swap_ready      (swap_ready),
         .armed_valid     (armed_valid),
         .armed_conflict  (armed_conflict),
@@ -278,6 +280,7 @@ module tile_seq #(
         .stop            (stop),
         .flush           (flush),
         .restart         (restart),
+        .rerun           (rerun),
         .swap_ready      (swap_ready),
         .armed_valid     (armed_valid),
         .armed_conflict  (armed_conflict),
@@ -414,6 +417,7 @@ module tile_seq #(
         .control_stop_next  (control_stop_next),
         .flush              (flush),
         .restart            (restart),
+        .rerun              (rerun),
         .fill_write         (fill_write),
         .fill_bank          (fill_bank),
         .fill_epoch         (fill_epoch),

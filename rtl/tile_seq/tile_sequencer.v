@@ -11,6 +11,7 @@ module tile_sequencer #(
     input  wire        stop,
     input  wire        flush,
     input  wire        restart,
+    input  wire        rerun,
     input  wire        swap_ready,
 
     input  wire        armed_valid,
@@ -118,13 +119,13 @@ module tile_sequencer #(
     // Layer fields and arm check
     // ------------------------------------------------------------------
 
-    // A restart loads the replayed fields, any other load the armed slot
-    assign source_base  = restart ? layer_base  : armed_base;
-    assign source_count = restart ? layer_count : armed_count;
-    assign source_loops = restart ? layer_loops : armed_loops;
-    assign source_epoch = restart ? layer_epoch : armed_epoch;
-    assign source_bank  = restart ? layer_bank  : armed_bank;
-    assign source_check = restart ? layer_check : armed_check;
+    // A rerun loads the replayed fields, any other load the armed slot
+    assign source_base  = rerun ? layer_base  : armed_base;
+    assign source_count = rerun ? layer_count : armed_count;
+    assign source_loops = rerun ? layer_loops : armed_loops;
+    assign source_epoch = rerun ? layer_epoch : armed_epoch;
+    assign source_bank  = rerun ? layer_bank  : armed_bank;
+    assign source_check = rerun ? layer_check : armed_check;
 
     crc8_arm u_arm_check (
         .bank  (source_bank),
@@ -135,7 +136,7 @@ module tile_sequencer #(
         .crc   (source_crc)
     );
 
-    assign source_bad   = (source_crc != source_check) || (!restart && armed_conflict);
+    assign source_bad   = (source_crc != source_check) || (!rerun && armed_conflict);
     assign source_empty = (source_count == 8'd0) || (source_loops == 8'd0);
 
     // ------------------------------------------------------------------
@@ -165,10 +166,10 @@ module tile_sequencer #(
             fetch_index     <= 8'd0;
             fetch_iteration <= 8'd0;
             fetch_next_addr <= 7'd0;
-        end else if (restart || load_armed) begin
+        end else if (rerun || load_armed) begin
             fetch_active    <= !source_empty && !source_bad;
-            ahead           <= !restart;
-            fetch_parity    <= restart ? running_parity : !running_parity;
+            ahead           <= !rerun;
+            fetch_parity    <= rerun ? running_parity : !running_parity;
             fetch_base      <= source_base;
             fetch_count     <= source_count;
             fetch_loops     <= source_loops;
@@ -307,7 +308,7 @@ module tile_sequencer #(
     assign issue_bank   = swap ? prefetch_bank  : running_bank;
     assign issue_epoch  = swap ? prefetch_epoch : running_epoch;
     assign issue_last   = issue_valid && final_candidate[issue_parity];
-    assign arm_error    = (swap && prefetch_bad) || (restart && source_bad);
+    assign arm_error    = (swap && prefetch_bad) || (rerun && source_bad);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -315,7 +316,7 @@ module tile_sequencer #(
             running_bank   <= 1'b0;
             running_epoch  <= 16'd0;
             layer_end      <= 1'b1;
-        end else if (restart) begin
+        end else if (rerun) begin
             running_bank   <= layer_bank;
             running_epoch  <= layer_epoch;
             layer_end      <= source_empty && !source_bad;
@@ -334,7 +335,7 @@ module tile_sequencer #(
             prefetch_bank  <= 1'b0;
             prefetch_epoch <= 16'd0;
             prefetch_bad   <= 1'b0;
-        end else if (load_armed && !restart) begin
+        end else if (load_armed && !rerun) begin
             prefetch_bank  <= armed_bank;
             prefetch_epoch <= armed_epoch;
             prefetch_bad   <= source_bad;
