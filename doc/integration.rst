@@ -259,10 +259,14 @@ answers it and refuses a request that it first sees after the record
 handshake has ended. A refused request is answered with a nonzero
 ``si_replay_status`` and raises the replay fault. An accepted replay does
 not release the hold, so the tile resumes its swaps only after the
-safety island has completed the record handshake.
+safety island has completed the record handshake. A replay of a layer
+that has already completed, or of layer 0 before the tile's first layer,
+runs nothing and only clears the tile's stop (kanun-seq interface,
+section 2.6).
 
-A record marked persistent means that the fault recurred during the
-replay of its layer, so a further replay will not help. Data corrupted
+A record marked persistent means that the tile faulted again during a
+replay, before the replayed layer completed, so a further replay will
+not help. Data corrupted
 inside an SRAM is not repaired by a replay. A dispatch, descriptor or
 checkpoint fault stops the dispatcher, and only a core reset recovers
 it. The safety island decides the escalation in these cases.
@@ -275,7 +279,10 @@ other nodes' frames with a fixed delay and answers its own requests in
 the order received. The ring master must wait for the response of one
 request to node 0 before it sends the next, because a request that
 arrives while another is served is answered with the error flag. During
-a core reset, accesses to the block complete with the error flag.
+a core reset accesses to the block complete with the error flag, and for
+eight ring cycles after its release they may still do so (kanun-seq
+interface, section 2.7). An access answered with the error flag has no
+effect that survives the reset, so the ring master repeats it.
 
 11 MAC tile
 ===========

@@ -295,7 +295,7 @@ The ports of the top level are listed below by interface.
      - Four-phase acknowledge of the request
    * - ``si_replay_status[1:0]``
      - out
-     - 0 accepted, 1 refused (no record of the tile is queued or presented for that layer, or its replay was already requested), 2 refused (no layer of the tile started since reset); stable while ack is high
+     - 0 accepted, 1 refused, 2 refused while no layer of the tile has started since reset (section 2.6). Stable while ack is high
 
 .. list-table:: Register ring (north)
    :header-rows: 1
@@ -359,21 +359,28 @@ register, so a partition leaves reset one cycle after the spine.
        values. The MAC tiles are reset with the core domain and return no
        credit for commands issued before it. Ring frames keep passing the
        ring node. A ring access to a core register completes with the error
-       flag and zero data.
+       flag and zero data, and has no effect after the reset (section 2.7).
    * - ``rst_core_n`` released
      - Both tag SRAMs of every tile are scrubbed (256 cycles). A tile's
        first fill opens when its scrub ends. ``dma_ready`` and ``desc_ready``
        rise at the third rising edge of ``clk_core`` after release, so the
        first transfer can be accepted at the fourth. A first DMA beat is
        held in the input register until its tile's first fill opens, with
-       ``dma_ready`` low meanwhile. The dispatcher is idle until CONTROL.go.
+       ``dma_ready`` low meanwhile. The dispatcher is idle until a
+       CONTROL.go written after the release is served. A ring request may
+       be answered with the error flag for a short time after the release
+       (section 2.7).
    * - ``rst_ring_n`` low
      - ``ring_out_frame`` is low and ``ring_out_data`` is zero within two
        ring cycles and stay so. The core keeps running and its registers keep
        their values. A ring access in progress is abandoned; the core
        side completes it without effect on the ring.
    * - ``rst_ring_n`` released
-     - The ring node forwards frames from the third ring cycle after release.
+     - The ring node forwards frames from the third ring cycle after
+       release. A request for node 0 that reaches the node within four ring
+       cycles of the release may be answered with the error flag, and the
+       rest of a frame that began before forwarding resumed may be forwarded
+       or dropped.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -443,8 +450,8 @@ tile and of each top-level source is queued or presented at once. A
 fault that occurs while its source has a record queued or presented
 updates the sticky status, and when that record's handshake ends a new
 record of the source is queued. The new record carries the kind and
-layer of the latest such fault, and is persistent only if that fault was
-raised during an accepted replay of its layer.
+layer of the latest such fault, and is persistent if that fault is
+persistent by the replay rule below.
 The queue holds eight records and one more is presented, so it cannot
 overflow. Records arriving in one cycle are queued tile 0 to 3 first,
 then top kinds 0 to 4. When ``sts_fault_kind`` has several bits set, the
@@ -467,7 +474,7 @@ the same way, with ``si_replay_req`` and ``si_replay_ack``.
    * - [15:13]
      - Unit: 0 to 3 tile, 4 top
    * - [12]
-     - Persistent: the fault recurred during a replay of this layer
+     - Persistent: raised during a replay of the tile, section 2.6
    * - [11:8]
      - Kind (table below)
    * - [7:0]
@@ -540,10 +547,11 @@ stops and drops the replay.
 A lockstep, command or arm fault also stops the tile's issue until a
 replay. A tile stopped in this way reads no command buffer entry, not
 even to prefetch the armed layer, until a replay restarts it, so an
-injection of kind 4, 5 or 6 sent to it meanwhile acts on the first fetch
-of the replay. A crc or epoch fault does not stop issue: in the base revision
-the word is delivered with ``tileN_rd_valid`` high. A crc or epoch fault
-on a read of the layer before the running one, found after the swap,
+injection of kind 4, 5 or 6 sent to it meanwhile stays pending (section
+2.8) and acts on the first command buffer read after the restart. A crc
+or epoch fault does not stop issue, and in the base revision the word is
+delivered with ``tileN_rd_valid`` high. A crc or epoch fault on a read of
+the layer before the running one, checked in the swap cycle or later,
 stops issue of the running layer until the hold is released or a replay
 of the tile restarts it. In stepping B the word is delivered with
 ``tileN_rd_valid`` low, and the bank refuses every later read (valid
@@ -552,7 +560,9 @@ checkpoint fault stops the dispatcher until a core reset.
 
 A replay request names a tile and a layer. It is accepted only while a
 record of the tile is queued or presented, only for the layer named in
-that record, and only once for each record. The safety island therefore
+that record, and only once for each record. Before the tile has started a
+layer its records name layer 0, and a request for layer 0 is judged by
+the same conditions. The safety island therefore
 requests a replay before it completes the record handshake. A request is
 judged in the cycle in which it is answered, so the safety island keeps
 ``si_fault_ack`` high until ``si_replay_ack`` has risen. A request first
@@ -562,25 +572,39 @@ for a layer newer than the one being replayed, is accepted and has no
 further effect, because that layer runs again from its start. The spine
 sends such a replay to the partition like any accepted one, so the
 checkpoint record and the descriptor are read and their read faults are
-reported, and the partition ignores it. Any other
-request is refused with ``si_replay_status`` 1 (2 if no layer of the
-tile has started since reset) and raises the fault ``replay``.
+reported, and the partition ignores it. Any other request is refused
+and raises the fault ``replay``. A refused request is answered with
+``si_replay_status`` 2 if no layer of the tile has started since reset,
+and with 1 otherwise.
 ``si_replay_ack`` waits while an earlier accepted replay has not yet been
 taken by the dispatcher. A replay accepted while the dispatcher is
 stopped is acknowledged with status 0 but not carried out.
 
-An accepted replay reads the checkpoint record at index layer mod 64 and
-the descriptor it names, flushes the tile's windows, waits until no
-released command's credit is outstanding and no credit return is held in
-the partition's east input register, restores both copies' credit
-counters to their reset values, clears the tile's lockstep, command and
-arm faults, its late-fault stop and its bank refusal, and restarts that
-layer with its own epoch and bank roles. If the replayed layer is older
+An accepted replay of a layer that has not completed reads the
+checkpoint record at index layer mod 64 and the descriptor it names,
+flushes the tile's windows, waits until no released command's credit is
+outstanding and no credit return is held in the partition's east input
+register, restores both copies' credit counters to their reset values,
+clears the tile's lockstep, command and arm faults, its late-fault stop
+and its bank refusal, and restarts that layer with its own epoch and
+bank roles. If the replayed layer is older
 than the tile's running layer (a fault found on a layer's last reads
 after the swap), the running layer is put back as the armed one and is
-run again from its start once the replay ends. A fault of the tile
-during the replay of a layer, before that layer completes, is reported
-as persistent.
+run again from its start once the replay ends.
+
+A replay of a layer that has already completed runs nothing. It reads
+the checkpoint record and the descriptor, and carries out the flush, the
+wait for credits, the counter restore and the clearing described above,
+but gives no ``sts_layer_start`` and no ``sts_layer_done``. The tile then
+goes on with its armed layer. A replay of layer 0 accepted before the
+tile has started a layer acts in the same way, except that it reads
+neither the checkpoint store nor the descriptor store.
+
+A fault of the tile raised after a replay of the tile has been accepted,
+and before the replayed layer completes, is persistent, whatever its
+layer and even if the dispatcher drops the replay. A replay that runs
+nothing, of a completed layer or before the tile's first layer, marks
+nothing.
 
 A layer completes when every read of it has been checked, whether it
 passed or failed, no fault of the tile is held, no replay of the tile is
@@ -636,9 +660,12 @@ after the previous response has left and the crossing has returned to
 idle. A request for node 0 that arrives while one is being served is
 removed and answered with the error flag set; such error responses wait
 in a queue of four behind the served one, and a request that finds the
-queue full is removed without an answer. A request that reaches the node
-within three ring cycles of the release of the core reset is answered
-with the error flag.
+queue full is removed without an answer. A ring access is carried out at
+most once. An access answered with the error flag has no effect that
+survives a core reset, so the core registers hold their reset values
+after it. A request that reaches node 0 within eight ring cycles of the
+release of the core reset may be answered with the error flag, and a
+request that reaches it later is served.
 
 A core register access crosses to ``core_clk`` through a four-phase
 request and acknowledge with two-stage synchronizers in each direction.
@@ -651,7 +678,8 @@ the error flag and zero data.
 ------------------
 
 Registers are 16 bits, in the core domain. Unlisted addresses read zero
-and ignore writes, and answer without error. "W1C" bits are cleared by
+and ignore writes, and answer without error. Registers with access W,
+and bits that a row does not list, read zero. "W1C" bits are cleared by
 writing 1.
 
 .. list-table:: Register map
@@ -672,7 +700,7 @@ writing 1.
    * - 0x02
      - STATUS
      - R
-     - [0] dispatcher busy (from CONTROL.go until done or a stop), [1] dispatcher stopped by a fault, [2] a scrub is running, [3] program done, [7:4] tile t has a fault waiting
+     - [0] dispatcher busy (from CONTROL.go until done or a stop), [1] dispatcher stopped by a fault, [2] a scrub is running, [3] program done (cleared by CONTROL.go), [7:4] tile t has a fault waiting
    * - 0x03
      - LAYER
      - R
@@ -696,7 +724,7 @@ writing 1.
    * - 0x08
      - TOP_FAULT
      - R/W1C
-     - Sticky top kinds, bit k for kind k; [15] FIRST_FAULT holds a record
+     - Sticky top kinds, bit k for kind k. [15] FIRST_FAULT holds a record (read only, cleared by FAULT_CLEAR)
    * - 0x10 + t
      - TILE_FAULT
      - R/W1C
@@ -712,7 +740,7 @@ writing 1.
    * - 0x20
      - INJECT
      - W
-     - [5:3] target, [2:0] kind (table below). One shot: it acts on the next event of its kind and then clears. Tile kinds other than 3 are sent to the partition at once and do not set INJECT_STATUS[0]. A write replaces an armed injection, and a pair not in the table clears it
+     - [5:3] target, [2:0] kind (table below). One shot: it acts on the next event of its kind and then clears. Kind 3 of a tile and the kinds of targets 4 and 5 are armed in the spine and set INJECT_STATUS[0]. Every write replaces the injection armed in the spine, and a pair not in the table only clears it. The other tile kinds are sent to the partition at once. A tile holds at most one pending injection of kinds 4 to 7, and a later write of kind 4, 5, 6 or 7 for the same tile replaces it before it acts. Kinds 1 and 2 act at once and leave it pending. Kind 4 followed by kind 6 for the same tile therefore acts as kind 6 alone
    * - 0x21
      - INJECT_STATUS
      - R
@@ -845,7 +873,7 @@ The partition's pins are listed below. Their prefixes give their edge.
      - Pulse: load the armed slot from the fields
    * - ``ctl_replay``
      - in
-     - Pulse: replay the layer given by the fields
+     - Pulse: replay the layer given by the fields, or only clear the stop when no layer is running (section 3.2)
    * - ``ctl_base[6:0]``
      - in
      - First command buffer entry
@@ -878,7 +906,7 @@ The partition's pins are listed below. Their prefixes give their edge.
      - Pulse of a nonzero kind: 1, 2, 4, 5, 6 or 7 of the injection table
    * - ``sts_layer_start``
      - out
-     - Pulse: the partition swapped and started the armed layer, once per layer (the re-run of a layer put back by a replay does not pulse it)
+     - Pulse, in the cycle after the swap: the partition swapped and started the armed layer, once per layer (the re-run of a layer put back by a replay does not pulse it). A command selected in the swap cycle has its ``tile_cmd_valid`` one cycle after the pulse, and at a swap without a gap the pulse comes in the cycle of the previous layer's last ``tile_cmd_valid``
    * - ``sts_layer_done``
      - out
      - Pulse: the oldest started layer completed
@@ -896,7 +924,7 @@ The partition's pins are listed below. Their prefixes give their edge.
      - With ``sts_fault``: bit k for tile kind k
    * - ``sts_fault_prev``
      - out
-     - With ``sts_fault``: the fault belongs to the layer before the last one started (a failing read of the layer before the running one, or any fault between the restart of a replay of the previous layer and the swap back to the layer put back)
+     - With ``sts_fault``: the fault belongs to the layer before the last one started (a failing read of the layer before the running one, including a read checked in the swap cycle, or any fault between the restart of a replay of the previous layer and the swap back to the layer put back)
    * - ``sts_corrected``
      - out
      - Pulse: a command word was corrected
@@ -984,7 +1012,12 @@ A replay flushes both sequencer copies in the cycle after ``ctl_replay``.
 It then waits until the outstanding count of every class is zero and
 no credit return is held in the east input register and every issued
 read has been checked, and then restarts the layer. The lockstep, command and arm faults, the late-fault stop and
-the bank refusal are cleared in the restart cycle; the hold is not. Reads in flight when the
+the bank refusal are cleared in the restart cycle, and the hold is not.
+A ``ctl_replay`` that arrives while the partition has no running layer,
+before its first layer or after the running layer has completed, is
+carried out the same way but leaves the fields unused. Its restart runs
+nothing and pulses neither ``sts_layer_start`` nor ``sts_layer_done``
+(section 2.6). Reads in flight when the
 replay arrives are still checked and can raise crc or epoch events
 during the wait. ``ctl_release`` with a matching count clears the hold and
 the stop of a late fault. The partition's count is the number of ``sts_fault``
@@ -1001,7 +1034,8 @@ Injection kinds 1 and 2 invert command bit 0 of the compared word of
 copy A or B in the cycle after the ``ctl_inject`` pulse. Kinds 4, 5 and 6
 act on the first command buffer read that starts two or more cycles
 after the pulse. Kind 7 acts on the next load of the armed slot, by
-``ctl_arm`` or by a replay of the previous layer.
+``ctl_arm`` or by a replay of the previous layer. A pulse of kind 4 to 7
+replaces a pending one of those kinds (section 2.8).
 
 After reset the tag scrub writes one row per cycle. ``sts_scrub`` is high
 for 256 cycles, and ``sts_fill_open`` is pulsed in the cycle in which
@@ -1095,7 +1129,7 @@ bank. The outcome of each case is given below.
      - ``tileN_rd_valid`` low, its fault
      - The read's bank refused until the restart
    * - Restart cycle of a replay of the tile, of the running or the
-       previous layer
+       previous layer, or of one that runs nothing (section 2.6)
      - No read in flight
      - Both banks open
    * - Replay refused by the spine, ignored by the partition, or accepted

@@ -272,7 +272,7 @@ Where the protocol left a choice open, the models use the rules below.
    * - Hold release
      - Only by the end of the tile's last record handshake. An accepted replay does not release it
    * - Replay timing
-     - The safety island must request a replay before it acknowledges the record. A later request is refused with status 1
+     - The safety island must request a replay before it acknowledges the record. A later request is refused
    * - Arm barrier
      - The dispatcher uses ``sts_arm_ready`` only after it has seen ``sts_layer_start`` of the previous arm from every tile, because the level lags the partition
    * - Reads during a replay drain

@@ -126,7 +126,9 @@ error flag and zero data.
 After the release every partition writes the reserved tag into every row
 of both tag SRAMs before its first fill opens, so that no row written
 before the reset can pass the epoch check. Layer numbers restart at 0.
-The dispatcher stays idle until CONTROL.go.
+The dispatcher stays idle until a CONTROL.go written after the release
+is served. An access answered with the error flag has no effect after
+the reset (kanun-seq interface, section 2.7).
 
 2.4 Ring reset alone
 --------------------
@@ -321,7 +323,12 @@ values, the lockstep, command and arm faults, the late-fault stop and
 the stepping B refusal are cleared, and the CRC-8 of the replayed fields
 is checked. The layer then runs from its start with its own epoch and
 bank roles. A replay does not clear the hold, so the restarted layer
-neither swaps nor completes before the release.
+neither swaps nor completes before the release. A replay that finds no
+running layer, before the tile's first layer or after the running layer
+has completed, leaves the fields unused and runs nothing, because a
+completed layer run again would complete a second time. Its restart
+only restores the counters and clears the faults, the stop and the
+refusal.
 
 When the replayed layer is the previous one, the running layer is put
 back as the armed layer and runs again from its start once the replay
@@ -453,9 +460,11 @@ because that layer runs again from its start. Any other request is
 refused and raises the replay fault. An accepted replay, including one
 without effect, reads the checkpoint record at layer mod 64 and the
 descriptor it names, so that both reads are checked, and sends
-``ctl_replay`` with that tile's fields. A fault of the tile during the
-replay of a layer, before that layer completes, is marked persistent so
-that the safety island can escalate.
+``ctl_replay`` with that tile's fields. A replay before the tile's first
+layer has no checkpoint record to read and sends ``ctl_replay`` at once. Faults of
+the tile that follow an accepted replay are marked persistent by the
+rule of the kanun-seq interface (section 2.6), so that the safety island
+can escalate.
 
 4.6 Register ring and error injection
 -------------------------------------
