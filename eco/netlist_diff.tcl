@@ -516,18 +516,25 @@ proc netlist::pair_unnamed {base new} {
       }
     }
   }
-  set paired 0
-  dict for {id names} $by_data($new) {
-    if {[llength $names] == 1 && [dict exists $by_data($base) $id] && [llength [dict get $by_data($base) $id]] == 1} {
-      set base_name [dict get $by_data($base) $id]
-      set key "unnamed:$base_name"
-      set key_${base}($base_name) $key
-      set key_${new}($names) $key
-      set register_${base}($key) $base_name
-      set register_${new}($key) $names
-      incr paired
+  set paired [pair_by $base $new $by_data($base) $by_data($new)]
+
+  # Synthesis can build the same data input differently in the two
+  # netlists. The registers left are paired by its value over the random
+  # patterns, where that value belongs to one register in each netlist.
+  foreach tag [list $base $new] {
+    set by_value($tag) {}
+    foreach name [array names key_$tag] {
+      if {[set key_${tag}($name)] eq "unnamed"} {
+        foreach {pin class} [set pins_${tag}($name)] {
+          if {$pin eq "D"} {
+            dict lappend by_value($tag) [simulate $tag $class] $name
+          }
+        }
+      }
     }
   }
+  incr paired [pair_by $base $new $by_value($base) $by_value($new)]
+
   foreach tag [list $base $new] {
     foreach name [array names key_$tag] {
       if {[set key_${tag}($name)] eq "unnamed"} {
@@ -537,7 +544,30 @@ proc netlist::pair_unnamed {base new} {
       }
     }
     variable signature_$tag
+    variable simulated_$tag
     array unset signature_$tag
+    array unset simulated_$tag
+  }
+  return $paired
+}
+
+# Pairs the unnamed registers whose identifier is unique in both lists
+proc netlist::pair_by {base new base_list new_list} {
+  variable key_$base
+  variable key_$new
+  variable register_$base
+  variable register_$new
+  set paired 0
+  dict for {id names} $new_list {
+    if {[llength $names] == 1 && [dict exists $base_list $id] && [llength [dict get $base_list $id]] == 1} {
+      set base_name [dict get $base_list $id]
+      set key "unnamed:$base_name"
+      set key_${base}($base_name) $key
+      set key_${new}($names) $key
+      set register_${base}($key) $base_name
+      set register_${new}($key) $names
+      incr paired
+    }
   }
   return $paired
 }
