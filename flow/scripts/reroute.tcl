@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # are routed again from new guides.
 set report [open $build_dir/reports/${source_db}_drc.rpt]
 set nets {}
+set macro_nets {}
 foreach line [split [read $report] "\n"] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
@@ -27,12 +28,60 @@ foreach line [split [read $report] "\n"] {
       lappend nets $net
     }
   }
+  foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+        dict lappend macro_nets $net_name $inst
+      }
+    }
+  }
 }
 close $report
 puts "reroute: [llength $nets] nets with violations: [lmap net $nets {$net getName}]"
 if {[llength $nets] == 0} {
   write_db $build_dir/$target_db.odb
   exit
+}
+
+# ---------------------------------------------------------------- macro pins
+# A net shorted at a macro's edge pin came down onto it from the layer
+# above, inside the macro, onto the macro's supply pins beneath the strap:
+# two nets of bank B's data macro in run tile-h1, through the detailed
+# route, four ECO rounds and this stage. For the routes, the layer above
+# each such pin is blocked for 0.4 um into the macro, so that the pin is
+# reached along its own layer from outside.
+set dbu [$block getDbUnitsPerMicron]
+set guards {}
+dict for {net_name insts} $macro_nets {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $insts $inst] < 0} {
+      continue
+    }
+    set pin_layer ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set pin_layer [$geometry getTechLayer]
+      }
+    }
+    set above [[$block getTech] findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+    set pin [$iterm getBBox]
+    set macro [$inst getBBox]
+    set depth [expr {round(0.4 * $dbu)}]
+    set margin [expr {round(0.2 * $dbu)}]
+    if {abs([$pin xMax] - [$macro xMax]) < abs([$pin xMin] - [$macro xMin])} {
+      set x0 [expr {[$pin xMax] - $depth}]
+      set x1 [$pin xMax]
+    } else {
+      set x0 [$pin xMin]
+      set x1 [expr {[$pin xMin] + $depth}]
+    }
+    lappend guards [odb::dbObstruction_create $block $above $x0 [expr {[$pin yMin] - $margin}] \
+      $x1 [expr {[$pin yMax] + $margin}]]
+    puts "reroute: [$above getName] blocked over [$inst getName]/[[$iterm getMTerm] getName] of $net_name"
+  }
 }
 
 # ---------------------------------------------------------------- route
@@ -62,6 +111,9 @@ foreach net $nets {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${target_db}_congestion.rpt
 detailed_route -droute_end_iter 24 -output_drc $build_dir/reports/${target_db}_drc.rpt -verbose 1
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
 
 set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/${target_db}_drc.rpt]]]
 puts "reroute: $violations violations after the route"
