@@ -1,0 +1,148 @@
+..
+   ------------------------------------------------------------------
+   build-h1.rst   layout of the repaired RTL from an empty build folder
+   ------------------------------------------------------------------
+
+===============================================================
+Build h1: layout of the repaired RTL from an empty build folder
+===============================================================
+
+1 Build
+=======
+
+Commit 5364a72 repairs five defects of fault recovery, error injection
+and the ring crossing in both levels, so both levels are laid out again.
+A fresh clone of that commit, with an empty build folder, ran
+``make tile_seq-views`` and then ``make -j3 -k tile_seq_b-views
+kanun_seq_b`` from 20:53 UTC, at the flow's pinned thread counts. The
+runs are named tile-h1 (partition), top-h1 (top) and tile-b9 (stepping
+B). The partition's stages are listed below.
+
+=================  ========  ==========================================
+Stage              Time      Note
+=================  ========  ==========================================
+Synthesis          70 s
+Floorplan to CTS   139 s
+Global route       193 s     setup +45.8 ps SS, hold -27.8 ps FF
+Detailed route     2,487 s   2 markers
+ECO round 1        1,370 s   22 nets over the slew limit, 226 changed
+ECO round 2        1,276 s   6 nets, 38 changed
+ECO round 3        1,292 s   none over the limit, 6 changed
+ECO round 4        1,199 s   none over the limit, 2 changed
+Reroute            1,312 s   4 markers left
+Final and views    111 s     setup +23.3 ps SS, hold +9.8 ps FF
+=================  ========  ==========================================
+
+2 Sign-off of the partition
+===========================
+
+``signoff run signoff/tile_seq.toml`` on tile-h1's final database (run
+outside ``make signoff``, with the bench of commit 5364a72) passed 26
+groups, among them slack, electrical, IR, DRC, equivalence, gate-level
+simulation, coverage and mutants, and failed three:
+
+.. code-block:: text
+
+   FAIL  lvs          fail shorts: 2 shorts: VSS to mouth_net_14565_359, VDD to mouth_net_14553_345
+   FAIL  routing      fail rules/Short/M4: 4 ... VDD and mouth_net_14553_345 at 50.779 66.540 um,
+                      VSS and mouth_net_14565_359 at 50.803 69.996 um
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.084934 ns (at most 0.0625),
+                      u_west.dma_data_q[15]$_DFF_P_/CLK at 0.3823, mean 0.2973; 66 of 949 port registers over
+                      fail slew/func/TT: 127.32 ps (at most 60), u_seq_a/decode_command[23]$_DFF_P_/CLK;
+                      78 of 2923 pins over
+
+Shorts. Two nets from the channel-mouth buffers of bank B to input pins
+on the east edge of its data macro reach their pins at 66.5 and 70.0 um
+with a V4 via inside the macro's edge, on its M4 supply pins. Both
+markers were already in the detailed route's report (2 markers), stayed
+through all four ECO rounds, and the reroute stage, which routes marked
+nets again from new guides, ended with the same nets shorted. Commit
+708b0e5 has the reroute stage block the layer above each macro pin of
+such a net for 0.4 um into the macro while it routes the net again, so
+that the pin is reached along M4 from the channel, and removes the
+blockages before it writes the database. On tile-h1's database the stage
+blocked M5 over ``wd_in[96]`` and ``wd_in[108]``.
+
+Clocks. The tree's wiring was read on the final database, with the
+flow's extraction at TT:
+
+* The level-3 net ``clknet_3_4__leaf_clk_core_regs`` has 154 um of wire
+  (57 um on M4, 94 um on M5) to eleven loads along the west edge. The
+  inputs of its leaf buffers see 230 to 270 ps of slew, and the leaf of
+  the west port registers (``clkbuf_leaf_8``) takes 145.9 ps, so those
+  registers are clocked 85 ps after the mean. This is the port skew.
+* Five leaves in the sequencer fences (``clknet_leaf_28`` to ``_32``)
+  run mostly on M3 (``clknet_leaf_30``: 72 of 92 um), and give the 78
+  register clock pins over 60 ps.
+
+Neither net changed after the detailed route. The ECO rounds already
+split slow clock leaves at the top; commit b21e863 lets a round also
+split the driver of a tree buffer whose input is over the bound, and
+turns the split on for the partition at 60 ps. The partition's four ECO
+rounds, its reroute and final stage were started again from tile-h1's
+routed database with that change at 00:14 UTC. Whether it clears the
+port skew and the leaf slew is not known when this record is written.
+
+3 Stepping B
+============
+
+The stepping B patch stage (tile-b9) stopped at its netlist comparison:
+
+.. code-block:: text
+
+   eco: 0 unnamed registers paired by their data input
+   eco: changed  D:u_bank_ctrl.sts_fill_open
+   eco: changed  D:u_bank_ctrl.swap_ready
+   ...
+   Error: tile_seq_b.tcl, 102 eco: the new netlist drops CLK:unnamed:base:_2894_
+
+The base and stepping B syntheses each have two unnamed registers of the
+fill state in the partition's own module, whose outputs feed only
+``sts_fill_open`` and ``swap_ready``. Synthesis built their data inputs
+differently in the two netlists, so the structural pairing failed, and
+the two registers counted as dropped and added. Commit 490c173 pairs the
+registers left over by the value of their data input over the random
+patterns. Run alone on the two synthesized netlists, the comparison then
+paired both, found one changed endpoint (``u_east.tile_rd_valid``), six
+new refusal registers and nothing dropped. The patch stage was started
+again and was routing when it was stopped, because the base partition
+changes again (section 2).
+
+4 Top
+=====
+
+The top (top-h1) was built on tile-h1's views up to global route as a
+trial, since those views will change. Its slack, from the flow's own
+reports, is listed below.
+
+=================  ==============  ==============
+Stage              Setup SS        Hold FF
+=================  ==============  ==============
+Clock tree         -127.9 ps       -16.1 ps
+Global route       -239.7 ps       -24.7 ps
+=================  ==============  ==============
+
+The worst path runs from ``u_disp_a/checkpoint_record[19]`` through the
+dispatcher compare into ``u_fault_collector/first_fault[9]``, the same
+path that limited build g1's top. Two things make it worse here: the
+launching register is clocked 198 ps after the capturing one, with
+175.7 ps on one trunk wire of the tree (``clkbuf_1_0_0_clk_core`` to
+``clkbuf_1_0_1_clk_core``), and an INVx1 in the path drives 46 fF with
+739 ps of slew. The top's detailed route was stopped at 00:16 UTC, since
+its views will change, and its threads went to a trial of the reroute
+stage (section 2). The top is laid out again on the partition's final
+views.
+
+5 State
+=======
+
+=====================================  ===================================
+Item                                   State
+=====================================  ===================================
+Partition                              ECO rounds running again (section 2)
+Partition sign-off                     3 groups failed on tile-h1
+Stepping B partition and top           not run on a final base
+Top                                    trial on tile-h1's views
+Flat timing, IR sum, own checks        not run
+Hand-off views                         not run
+=====================================  ===================================
