@@ -60,8 +60,17 @@ nets again from new guides, ended with the same nets shorted. Commit
 708b0e5 has the reroute stage block the layer above each macro pin of
 such a net for 0.4 um into the macro while it routes the net again, so
 that the pin is reached along M4 from the channel, and removes the
-blockages before it writes the database. On tile-h1's database the stage
-blocked M5 over ``wd_in[96]`` and ``wd_in[108]``.
+blockages before it writes the database. Run on a copy of tile-h1's
+last ECO database, outside the build, the stage blocked M5 over
+``wd_in[96]`` and ``wd_in[108]``, and its detailed route went from 52
+markers after the first pass to none:
+
+.. code-block:: text
+
+   reroute: 2 nets with violations: mouth_net_14565_359 mouth_net_14553_345
+   reroute: M5 blocked over u_bank_b.u_data.u_macro/wd_in[96] of mouth_net_14565_359
+   reroute: M5 blocked over u_bank_b.u_data.u_macro/wd_in[108] of mouth_net_14553_345
+   reroute: 0 violations after the route
 
 Clocks. The tree's wiring was read on the final database, with the
 flow's extraction at TT:

@@ -36,7 +36,9 @@ module desc_loader
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        $readmemh($sformatf("tests/cases/%s_desc.hex", test_name), words);
+        if (!built_in_bench(test_name)) begin
+            $readmemh($sformatf("tests/cases/%s_desc.hex", test_name), words);
+        end
         while (count < CASE_LINES && words[count][75:72] != 4'hF) begin
             count++;
         end
@@ -48,6 +50,20 @@ module desc_loader
             errors++;
         end
     end
+
+    task automatic add_word(input int group, input int target, input logic [7:0] addr, input logic [63:0] code);
+        words[count] = {4'(group), 4'(target), addr, code};
+        count++;
+    endtask
+
+    // Empty program for the next part of a run
+    task automatic clear_words();
+        for (int line = 0; line < CASE_LINES; line++) begin
+            words[line] = {80{1'b1}};
+        end
+        count = 0;
+        first_accept = 0;
+    endtask
 
     // Send every word of a group back to back
     task automatic send_group(input int group);

@@ -59,11 +59,33 @@ module dma_source
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        $readmemh($sformatf("tests/cases/%s_dma.hex", test_name), beats);
+        if (!built_in_bench(test_name)) begin
+            $readmemh($sformatf("tests/cases/%s_dma.hex", test_name), beats);
+        end
         while (count < CASE_LINES && beats[count] != {40{1'b1}}) begin
             count++;
         end
     end
+
+    task automatic add_beat(input int segment, input int tile, input logic last, input logic [7:0] ordinal,
+                            input logic [7:0] row, input logic [3:0] variant);
+        beats[count] = {8'(segment), 2'(tile), last, 5'd0, ordinal, row, variant, 4'd0};
+        count++;
+    endtask
+
+    // Empty stream for the next part of a run
+    task automatic clear_beats();
+        for (int line = 0; line < CASE_LINES; line++) begin
+            beats[line] = {40{1'b1}};
+        end
+        count = 0;
+        index = 0;
+        accepted = 0;
+        lost = 0;
+        watch_accepts = 0;
+        closed = 4'b0000;
+        holding = 1'b0;
+    endtask
 
     function automatic int segment_of(input int position);
         return int'(beats[position][39:32]);

@@ -1643,27 +1643,636 @@ module kanun_seq_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Programs built in the bench
+    // ------------------------------------------------------------------
+
+    logic [55:0] buffer_word [4][128];
+    int          built_ordinal = 0;
+
+    task automatic load_command(input int group, input int tile, input int entry, input int klass, input int row,
+                                input int stride = 0);
+        buffer_word[tile][entry] = command_word(tile, entry, klass, row, stride, group + 1);
+        u_desc.add_word(group, tile, 8'(entry), secded_encode({1'b0, buffer_word[tile][entry]}));
+    endtask
+
+    task automatic add_stream(input int tile, input logic [7:0] ordinal, input int number, input int loops,
+                              input int count, input logic [55:0] commands [128], input logic [3:0] flags [256]);
+        case (tile)
+            0: g_tile[0].u_tile.add_layer(ordinal, 8'(number), loops, count, commands, flags);
+            1: g_tile[1].u_tile.add_layer(ordinal, 8'(number), loops, count, commands, flags);
+            2: g_tile[2].u_tile.add_layer(ordinal, 8'(number), loops, count, commands, flags);
+            default: g_tile[3].u_tile.add_layer(ordinal, 8'(number), loops, count, commands, flags);
+        endcase
+    endtask
+
+    // The next core reset starts new streams
+    task automatic break_streams();
+        g_tile[0].u_tile.add_break();
+        g_tile[1].u_tile.add_break();
+        g_tile[2].u_tile.add_break();
+        g_tile[3].u_tile.add_break();
+    endtask
+
+    function automatic int unsigned layer_issues(input int tile, input int number);
+        case (tile)
+            0: return g_tile[0].u_tile.layer_issues[number];
+            1: return g_tile[1].u_tile.layer_issues[number];
+            2: return g_tile[2].u_tile.layer_issues[number];
+            default: return g_tile[3].u_tile.layer_issues[number];
+        endcase
+    endfunction
+
+    // Descriptor, fills and expected streams of one layer. Fields are {base, count, loops} by tile, and
+    // the fills close in the given tile order. A tile marked late takes its fill from the next segment,
+    // so it must come last. The fill of omit_tile leaves out omit_row, whose reads fail the epoch check.
+    task automatic build_layer(input int group, input int segment, input logic [7:0] address, input bit last,
+                               input int number, input int fields [4][3], input int order [4],
+                               input logic [3:0] late = 4'b0000, input int omit_tile = -1, input int omit_row = -1);
+        logic [55:0] commands [128];
+        logic [3:0]  flags [256];
+        logic        read [256];
+        logic [54:0] low;
+        logic [54:0] high;
+        logic [7:0]  ordinal;
+        logic [7:0]  row;
+        int          tile;
+        int          first_row;
+
+        ordinal = 8'(built_ordinal);
+        built_ordinal++;
+        low = {last, address + 8'd1, tile_fields(fields[1][0], fields[1][1], fields[1][2]),
+               tile_fields(fields[0][0], fields[0][1], fields[0][2])};
+        high = {9'd0, tile_fields(fields[3][0], fields[3][1], fields[3][2]),
+                tile_fields(fields[2][0], fields[2][1], fields[2][2])};
+        u_desc.add_word(group, 4, address, secded_encode({2'b00, low}));
+        u_desc.add_word(group, 5, address, secded_encode({2'b00, high}));
+
+        for (int position = 0; position < 4; position++) begin
+            tile = order[position];
+            first_row = -1;
+            for (int index = 0; index < 256; index++) begin
+                read[index] = 1'b0;
+                flags[index] = 4'd0;
+            end
+            for (int offset = 0; offset < fields[tile][1]; offset++) begin
+                commands[offset] = buffer_word[tile][(fields[tile][0] + offset) % 128];
+                for (int iteration = 0; iteration < fields[tile][2]; iteration++) begin
+                    row = commands[offset][9:2] + 8'(iteration) * commands[offset][17:10];
+                    read[row] = 1'b1;
+                    if (first_row < 0) begin
+                        first_row = int'(row);
+                    end
+                end
+            end
+
+            // Rows in order, then the closing beat, which carries a row the layer reads and data that is
+            // never written
+            for (int index = 0; index < 256; index++) begin
+                if (read[index] && tile == omit_tile && index == omit_row) begin
+                    flags[index] = 4'd2;
+                end else if (read[index]) begin
+                    u_dma.add_beat(segment + int'(late[tile]), tile, 1'b0, ordinal, 8'(index), 4'd0);
+                end
+            end
+            u_dma.add_beat(segment + int'(late[tile]), tile, 1'b1, ordinal, 8'(first_row < 0 ? 0 : first_row), 4'd15);
+            if (fields[tile][1] > 0 && fields[tile][2] > 0) begin
+                add_stream(tile, ordinal, number, fields[tile][2], fields[tile][1], commands, flags);
+            end
+        end
+    endtask
+
+    // Same fields on every tile
+    task automatic build_even_layer(input int group, input int segment, input logic [7:0] address, input bit last,
+                                    input int number, input int base, input int count, input int loops,
+                                    input int order [4], input logic [3:0] late = 4'b0000);
+        int fields [4][3];
+        for (int tile = 0; tile < 4; tile++) begin
+            fields[tile] = '{base, count, loops};
+        end
+        build_layer(group, segment, address, last, number, fields, order, late);
+    endtask
+
+    task automatic wait_layer_start(input int tile, input int limit);
+        int waited;
+        waited = 0;
+        while (tile_watch_first[tile] == 0 && waited < limit) begin
+            @(posedge core_sample);
+            waited++;
+        end
+        if (tile_watch_first[tile] == 0) begin
+            error($sformatf("tile %0d never started layer %0d", tile, watch_number[tile]));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // late_swap
+    // ------------------------------------------------------------------
+
+    // No command of the layer after the failing one while the record is held
+    task automatic expect_next_held(input int tile, input int number);
+        int unsigned earlier;
+        earlier = layer_issues(tile, number + 1);
+        wait_cycles(40);
+        if (layer_issues(tile, number + 1) != earlier) begin
+            error($sformatf("tile %0d issued %0d commands of layer %0d while the record of layer %0d was held",
+                            tile, layer_issues(tile, number + 1) - earlier, number + 1, number));
+        end
+    endtask
+
+    // Odd layers read rows 0 to 99 and their fills leave out row 99-k in layer 2k+1, so one read fails
+    // 0 to 9 commands before the layer's last one. Even layers read rows 100 to 111. Tile 1 closes its
+    // fill first and every credit returns a cycle after its command, so every swap is gapless and each
+    // failing read is checked before, in or after the swap cycle.
+    task automatic run_late_swap();
+        int fields [4][3];
+        int order [4] = '{1, 0, 2, 3};
+        int earlier;
+
+        for (int entry = 0; entry < 112; entry++) begin
+            load_command(0, 1, entry, 0, entry);
+        end
+        for (int number = 0; number <= 20; number++) begin
+            for (int tile = 0; tile < 4; tile++) begin
+                fields[tile] = '{0, 0, 0};
+            end
+            fields[1] = number % 2 == 1 ? '{0, 100, 1} : '{100, 12, 1};
+            build_layer(0, 0, 8'h10 + 8'(number), number == 20, number, fields, order, 4'b0000,
+                        number % 2 == 1 ? 1 : -1, 99 - number / 2);
+            if (number % 2 == 1) begin
+                u_si.expect_record(fault_code(1, KIND_EPOCH, number));
+            end
+            if (number == 9) begin
+                u_si.expect_record(fault_code(1, KIND_EPOCH, number, 1'b1));
+            end
+        end
+
+        si_hold[1] = 1'b1;
+        earlier = si_records[1];
+        start_program(0, 0, 8'h10);
+        for (int number = 1; number < 20; number += 2) begin
+            wait_record(1, earlier, 4000);
+            earlier++;
+            expect_next_held(1, number);
+
+            // Layer 9 fails in its swap cycle. Its replay runs it again, fails again with the persistent
+            // mark, and layer 10 then runs from its start.
+            if (number == 9) begin
+                replay_on_record(1, number);
+                wait_record(1, earlier, 4000);
+                earlier++;
+                expect_next_held(1, number);
+            end
+            si_release(1);
+        end
+        si_hold[1] = 1'b0;
+
+        wait_done(8000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_LAYER, 16'h1514);
+        reg_expect(REG_TILE_FAULT + 8'd1, 16'h0004);
+        reg_expect(REG_TOP_FAULT, 16'h8000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // replay_done
+    // ------------------------------------------------------------------
+
+    task automatic run_replay_done();
+        int          order [4] = '{0, 1, 2, 3};
+        int          bases [4] = '{0, 60, 10, 37};
+        int          counts [4] = '{60, 70, 80, 90};
+        int          earlier;
+        int unsigned mark;
+
+        for (int tile = 0; tile < 4; tile++) begin
+            for (int entry = 0; entry < 128; entry++) begin
+                load_command(0, tile, entry, entry % 2, entry);
+            end
+        end
+        u_si.expect_record(fault_code(1, KIND_LOCKSTEP, 2));
+        u_si.expect_record(fault_code(1, KIND_CREDIT, 4));
+
+        // Three layers to the end
+        for (int number = 0; number < 3; number++) begin
+            build_even_layer(0, 0, 8'h10 + 8'(number), number == 2, number, 16 * number, 16, 2, order);
+        end
+        start_program(0, 0, 8'h10);
+        wait_done(4000);
+        reg_expect(REG_STATUS, 16'h0008);
+
+        // Lockstep fault of the idle tile, and a replay of its completed layer, which runs nothing
+        earlier = si_records[1];
+        si_hold[1] = 1'b1;
+        inject(1, INJECT_COPY_A);
+        wait_record(1, earlier, 400);
+        expect_stopped[1] = 1'b1;
+        mark = tile_issues[1];
+        replay_on_record(1, 2, 1'b0);
+        si_hold[1] = 1'b0;
+        wait_cycles(200);
+        if (tile_issues[1] != mark) begin
+            error($sformatf("tile 1 issued %0d commands after the replay of its completed layer 2",
+                            tile_issues[1] - mark));
+        end
+
+        // Four longer layers, with a credit returned to an empty class in layer 4
+        for (int index = 0; index < 4; index++) begin
+            build_even_layer(1, 1, 8'h20 + 8'(index), index == 3, 3 + index, bases[index], counts[index], 2, order);
+        end
+        watch_number[1] = 4;
+        start_program(1, 1, 8'h20);
+        wait_layer_start(1, 4000);
+        wait_cycles(20);
+        earlier = si_records[1];
+        extra_class[1] = 2'd2;
+        extra_credits[1]++;
+        wait_record(1, earlier, 400);
+        wait_done(8000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_LAYER, 16'h0706);
+        reg_expect(REG_TILE_FAULT + 8'd1, 16'h0021);
+
+        // A third program starts
+        for (int index = 0; index < 2; index++) begin
+            build_even_layer(2, 2, 8'h30 + 8'(index), index == 1, 7 + index, 64 + 16 * index, 16, 2, order);
+        end
+        start_program(2, 2, 8'h30);
+        wait_done(4000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_LAYER, 16'h0908);
+        reg_expect(REG_TOP_FAULT, 16'h8000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // replay_first
+    // ------------------------------------------------------------------
+
+    task automatic run_replay_first();
+        int order [4] = '{0, 1, 3, 2};
+        int earlier;
+
+        for (int tile = 0; tile < 4; tile++) begin
+            for (int entry = 0; entry < 32; entry++) begin
+                load_command(0, tile, entry, (entry / 2) % 4, entry);
+            end
+        end
+
+        // Lockstep fault before CONTROL.go
+        build_even_layer(0, 0, 8'h10, 1'b0, 0, 0, 16, 2, order);
+        build_even_layer(0, 0, 8'h11, 1'b1, 1, 16, 16, 2, order);
+        u_si.expect_record(fault_code(2, KIND_LOCKSTEP, 0));
+        u_desc.send_group(0);
+        earlier = si_records[2];
+        si_hold[2] = 1'b1;
+        inject(2, INJECT_COPY_A);
+        wait_record(2, earlier, 400);
+        expect_stopped[2] = 1'b1;
+        wait_cycles(20);
+        replay_on_record(2, 0, 1'b0);
+        si_hold[2] = 1'b0;
+        dma_gate = 0;
+        reg_write(REG_CONTROL, 16'h1001);
+        wait_done(4000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_TOP_FAULT, 16'h8000);
+        reg_expect(REG_TILE_FAULT + 8'd2, 16'h0001);
+
+        // Uncorrectable prefetch of layer 0. Tile 2's fill for layer 0 waits in segment 11, so that the
+        // tile cannot swap before the fault.
+        break_streams();
+        build_even_layer(1, 10, 8'h20, 1'b0, 0, 0, 16, 2, order, 4'b0100);
+        build_even_layer(1, 11, 8'h21, 1'b1, 1, 16, 16, 2, order);
+        u_si.expect_record(fault_code(2, KIND_COMMAND, 0));
+        core_reset(0.5, 20, 10);
+        u_desc.send_group(1);
+        earlier = si_records[2];
+        si_hold[2] = 1'b1;
+        inject(2, INJECT_DOUBLE);
+        dma_gate = 10;
+        reg_write(REG_CONTROL, 16'h2001);
+        wait_record(2, earlier, 2000);
+        expect_stopped[2] = 1'b1;
+        wait_cycles(20);
+        replay_on_record(2, 0, 1'b0);
+        si_hold[2] = 1'b0;
+        dma_gate = 11;
+        wait_done(4000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_TOP_FAULT, 16'h8000);
+        reg_expect(REG_FIRST_FAULT, fault_code(2, KIND_COMMAND, 0));
+        reg_expect(REG_TILE_FAULT + 8'd2, 16'h0008);
+    endtask
+
+    // ------------------------------------------------------------------
+    // reset_access
+    // ------------------------------------------------------------------
+
+    localparam int RESET_LENGTHS [6] = '{4, 5, 6, 8, 11, 16};
+
+    int reset_accesses [2] = '{0, 0};
+    int reset_flagged  [2] = '{0, 0};
+
+    task automatic quiet_core_reset();
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        wait_cycles(8);
+        release_core_reset();
+        u_ring.wait_ring_cycles(12);
+    endtask
+
+    // Write of EPOCH_PRESET (target 0) or of CONTROL.go (target 1) whose crossing meets a short core reset.
+    // The reset starts a given time after the node samples the first word of the frame.
+    task automatic write_across_reset(input int target, input real offset, input int length);
+        logic [7:0]  addr;
+        logic [15:0] value;
+        logic [15:0] data;
+        logic        flag;
+        logic        wrong;
+        string       answer;
+        string       name;
+        int          id;
+        int unsigned released;
+
+        addr = target == 0 ? REG_EPOCH_PRESET : REG_CONTROL;
+        value = target == 0 ? 16'h2B6D : 16'h1001;
+        id = u_ring.enqueue_request(2'd1, addr, value, MODE_EITHER);
+        do begin
+            @(posedge clk_ring);
+        end while (!(ring_in_frame && ring_in_data == {2'd1, 6'd0, addr}));
+        #(offset);
+        rst_core_n = 1'b0;
+        repeat (length) @(posedge clk_core);
+        #(0.3);
+        rst_core_n = 1'b1;
+        released = u_ring.ring_cycle;
+        u_ring.wait_response(id, data, flag);
+        reset_accesses[target]++;
+        if (flag) begin
+            reset_flagged[target]++;
+        end
+
+        // Requests that reach the node more than eight ring cycles after the release are served
+        while (u_ring.ring_cycle < released + 9) begin
+            @(posedge ring_sample);
+        end
+        if (target == 0) begin
+            name = "EPOCH";
+            reg_read(REG_EPOCH, data);
+            wrong = flag ? data != 16'd0 : data != 16'd0 && data != value;
+        end else begin
+            name = "STATUS";
+            reg_read(REG_STATUS, data);
+            wrong = flag ? (data & 16'h000B) != 16'd0 : (data & 16'h000A) != 16'd0;
+        end
+        answer = flag ? "answered with the error flag" : "served";
+        if (wrong) begin
+            error($sformatf("write of %04h at %02h %s (reset %0.2f ns after the frame, %0d cycles): %s reads %04h after the reset",
+                            value, addr, answer, offset, length, name, data));
+        end
+        quiet_core_reset();
+    endtask
+
+    // A dispatcher started after a reset waits for fills that never come, so it stays busy until the next
+    // reset
+    task automatic run_reset_access();
+        int order [4] = '{0, 1, 2, 3};
+
+        build_even_layer(0, 0, 8'h10, 1'b1, 0, 0, 0, 0, order);
+        u_desc.send_group(0);
+        for (int target = 0; target < 2; target++) begin
+            foreach (RESET_LENGTHS[length]) begin
+                for (int step = 0; step < 20; step++) begin
+                    write_across_reset(target, 3.0 * real'(step) + real'($urandom_range(2999)) / 1000.0,
+                                       RESET_LENGTHS[length]);
+                end
+            end
+            $display("write at %02h across a core reset: %0d accesses, %0d answered with the error flag",
+                     target == 0 ? REG_EPOCH_PRESET : REG_CONTROL, reset_accesses[target], reset_flagged[target]);
+        end
+        reg_expect(REG_TOP_FAULT, 16'h0000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // inject_pair
+    // ------------------------------------------------------------------
+
+    // Kind 6 replaces the pending kind 4, so the first read of tile 0 is a wrong-entry read
+    task automatic run_inject_pair();
+        int order [4] = '{0, 1, 2, 3};
+        int earlier;
+
+        for (int tile = 0; tile < 4; tile++) begin
+            for (int entry = 0; entry < 32; entry++) begin
+                load_command(0, tile, entry, entry % 4, entry);
+            end
+        end
+        build_even_layer(0, 0, 8'h10, 1'b0, 0, 0, 16, 2, order);
+        build_even_layer(0, 0, 8'h11, 1'b1, 1, 16, 16, 2, order);
+        u_si.expect_record(fault_code(0, KIND_COMMAND, 0));
+        u_desc.send_group(0);
+
+        earlier = si_records[0];
+        si_hold[0] = 1'b1;
+        inject(0, INJECT_SINGLE);
+        inject(0, INJECT_ADDRESS);
+        dma_gate = 0;
+        reg_write(REG_CONTROL, 16'h1001);
+        wait_record(0, earlier, 2000);
+        expect_stopped[0] = 1'b1;
+        wait_cycles(20);
+        reg_expect(REG_TILE_CORRECTED + 8'd0, 16'h0000);
+        reg_expect(REG_TILE_FAULT + 8'd0, 16'h0008);
+        replay_on_record(0, 0);
+        si_hold[0] = 1'b0;
+        wait_done(4000);
+        reg_expect(REG_STATUS, 16'h0008);
+        reg_expect(REG_TILE_CORRECTED + 8'd0, 16'h0000);
+        reg_expect(REG_TILE_FAULT + 8'd0, 16'h0008);
+        reg_expect(REG_TOP_FAULT, 16'h8000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Parts of a run
+    // ------------------------------------------------------------------
+
+    string watchdog_part  = "";
+    int    watchdog_limit = 0;
+    int    watchdog_count = 0;
+
+    function automatic int cycle_limit(input string name);
+        case (name)
+            "workload":     return 40000;
+            "secded":       return 30000;
+            "lockstep":     return 30000;
+            "replay":       return 60000;
+            "late_swap":    return 20000;
+            "replay_done":  return 12000;
+            "replay_first": return 8000;
+            "reset_access": return 120000;
+            "inject_pair":  return 4000;
+            default:        return 20000;
+        endcase
+    endfunction
+
+    // The cycle limit of a part counts from its start. A later part of a run also covers the reset of the
+    // block and its register checks, about 1400 cycles, so it gets 2000 more.
+    task automatic start_part(input string name, input int number, input int parts);
+        if (parts > 1) begin
+            $display("cycle %0d: part %0d of %0d, %s", cycle, number, parts, name);
+        end
+        watchdog_part = name;
+        watchdog_limit = cycle_limit(name) + (number > 1 ? 2000 : 0);
+        watchdog_count = 0;
+    endtask
+
+    task automatic run_part(input string name);
+        case (name)
+            "workload":     run_workload();
+            "reset_core":   run_reset_core();
+            "reset_ring":   run_reset_ring();
+            "secded":       run_secded();
+            "crc":          run_crc();
+            "lockstep":     run_lockstep();
+            "credits":      run_credits();
+            "wrap":         run_wrap();
+            "arm":          run_arm();
+            "ring":         run_ring();
+            "order":        run_order();
+            "replay":       run_replay();
+            "late_swap":    run_late_swap();
+            "replay_done":  run_replay_done();
+            "replay_first": run_replay_first();
+            "reset_access": run_reset_access();
+            "inject_pair":  run_inject_pair();
+            default:        error($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    // A part with an error ends the run here
+    task automatic finish_part();
+        wait_cycles(50);
+        if (si_unmatched != 0) begin
+            error($sformatf("%0d expected fault records never arrived", si_unmatched));
+        end
+        for (int tile = 0; tile < 4; tile++) begin
+            if (!tile_done[tile]) begin
+                error($sformatf("tile %0d has not completed its expected stream", tile));
+            end
+        end
+        if (error_count() != 0) begin
+            $display("BENCH FAIL: %0d errors", error_count());
+            $finish;
+        end
+    endtask
+
+    // Stimulus, expected streams and controls that a part leaves behind. The request counters that the
+    // models follow (segment, restart, DMA skip) keep counting, because a model acts on each change. The
+    // error counts are not cleared, because a part hands over only with every one of them at zero.
+    task automatic clear_bench();
+        u_desc.clear_words();
+        u_dma.clear_beats();
+        u_si.clear_records();
+        g_tile[0].u_tile.clear_stream();
+        g_tile[1].u_tile.clear_stream();
+        g_tile[2].u_tile.clear_stream();
+        g_tile[3].u_tile.clear_stream();
+
+        dma_gate = -1;
+        dma_watch_tile = 2'd0;
+        dma_watch_ordinal = 8'd0;
+        si_hold = 5'b00000;
+        for (int unit = 0; unit < 5; unit++) begin
+            si_passes[unit] = 0;
+        end
+        for (int tile = 0; tile < 4; tile++) begin
+            hold_mask[tile] = 4'b0000;
+            return_delay[tile] = 1;
+            expect_stopped[tile] = 1'b0;
+            watch_latency[tile] = 1'b0;
+            extra_credits[tile] = 0;
+            extra_class[tile] = 2'd0;
+            hold_restarted[tile] = 4'b0000;
+            force_cycle[tile] = 0;
+            force_class[tile] = 2'd0;
+            watch_number[tile] = -1;
+            watch_row[tile] = -1;
+            for (int entry = 0; entry < 128; entry++) begin
+                buffer_word[tile][entry] = 56'd0;
+            end
+        end
+        inject_offset = 0;
+        built_ordinal = 0;
+        for (int target = 0; target < 2; target++) begin
+            reset_accesses[target] = 0;
+            reset_flagged[target] = 0;
+        end
+    endtask
+
+    task automatic expect_reset_state();
+        reg_expect(REG_STATUS, 16'h0000);
+        reg_expect(REG_LAYER, 16'h0000);
+        reg_expect(REG_EPOCH, 16'h0000);
+        reg_expect(REG_FIRST_FAULT, 16'h0000);
+        reg_expect(REG_TOP_FAULT, 16'h0000);
+        for (int tile = 0; tile < 4; tile++) begin
+            reg_expect(REG_TILE_FAULT + 8'(tile), 16'h0000);
+            reg_expect(REG_TILE_CORRECTED + 8'(tile), 16'h0000);
+        end
+        reg_expect(REG_TOP_CORRECTED, 16'h0000);
+        reg_expect(REG_INJECT_STATUS, 16'h0000);
+    endtask
+
+    // Both resets for six ring cycles, about 48 core cycles, while the bench is cleared
+    task automatic reset_block();
+        assert_core_reset(0.5);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b0;
+        u_ring.wait_ring_cycles(6);
+        clear_bench();
+        wait_cycles(4);
+        release_core_reset();
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        u_ring.wait_ring_cycles(3);
+        wait_cycles(300);
+        expect_reset_state();
+    endtask
+
+    // ------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------
 
+    // The replay run goes on with the directed runs, each after a reset of the whole block
+    localparam int REPLAY_PARTS = 6;
+
     initial begin
         string test_name;
-        int    limit;
+        string parts [REPLAY_PARTS];
+        int    count;
 
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        case (test_name)
-            "workload":   limit = 40000;
-            "secded":     limit = 30000;
-            "lockstep":   limit = 30000;
-            "replay":     limit = 60000;
-            default:      limit = 20000;
-        endcase
+        if (test_name == "replay") begin
+            parts = '{"replay", "late_swap", "replay_done", "replay_first", "reset_access", "inject_pair"};
+            count = REPLAY_PARTS;
+        end else begin
+            parts[0] = test_name;
+            count = 1;
+        end
+
+        start_part(parts[0], 1, count);
         fork
             begin
-                wait_cycles(limit);
-                $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+                while (watchdog_count < watchdog_limit) begin
+                    @(posedge core_sample);
+                    watchdog_count++;
+                end
+                if (watchdog_part == test_name) begin
+                    $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+                end else begin
+                    $display("ERROR cycle %0d: watchdog expired in test %s, part %s", cycle, test_name, watchdog_part);
+                end
                 $display("BENCH FAIL");
                 $finish;
             end
@@ -1679,38 +2288,17 @@ module kanun_seq_tb;
         u_ring.wait_ring_cycles(3);
         wait_cycles(300);
 
-        case (test_name)
-            "workload":   run_workload();
-            "reset_core": run_reset_core();
-            "reset_ring": run_reset_ring();
-            "secded":     run_secded();
-            "crc":        run_crc();
-            "lockstep":   run_lockstep();
-            "credits":    run_credits();
-            "wrap":       run_wrap();
-            "arm":        run_arm();
-            "ring":       run_ring();
-            "order":      run_order();
-            "replay":     run_replay();
-            default:      error($sformatf("unknown test %s", test_name));
-        endcase
+        run_part(parts[0]);
+        for (int part = 1; part < count; part++) begin
+            finish_part();
+            start_part(parts[part], part + 1, count);
+            reset_block();
+            run_part(parts[part]);
+        end
 
-        // Final checks
-        wait_cycles(50);
-        if (si_unmatched != 0) begin
-            error($sformatf("%0d expected fault records never arrived", si_unmatched));
-        end
-        for (int tile = 0; tile < 4; tile++) begin
-            if (!tile_done[tile]) begin
-                error($sformatf("tile %0d has not completed its expected stream", tile));
-            end
-        end
-        if (error_count() == 0) begin
-            $display("test %s: %0d cycles", test_name, cycle);
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL: %0d errors", error_count());
-        end
+        finish_part();
+        $display("test %s: %0d cycles", test_name, cycle);
+        $display("BENCH PASS");
         $finish;
     end
 

@@ -76,4 +76,52 @@ package kanun_tb_pkg;
         return data;
     endfunction
 
+    // ------------------------------------------------------------------
+    // Words of the programs that the bench builds itself
+    // ------------------------------------------------------------------
+
+    // Runs that build their stimulus in the bench read no case files
+    function automatic bit built_in_bench(input string name);
+        return name == "late_swap" || name == "replay_done" || name == "replay_first" ||
+               name == "reset_access" || name == "inject_pair";
+    endfunction
+
+    // Column of data bit i: the i-th 7-bit vector of odd weight 3 or more
+    function automatic logic [6:0] data_column(input int bit_index);
+        int found;
+        found = 0;
+        for (int value = 0; value < 128; value++) begin
+            if ($countones(7'(value)) % 2 == 1 && $countones(7'(value)) >= 3) begin
+                if (found == bit_index) begin
+                    return 7'(value);
+                end
+                found++;
+            end
+        end
+        return 7'd0;
+    endfunction
+
+    // SEC-DED (64,57) codeword without address folding, as the loader sends it
+    function automatic logic [63:0] secded_encode(input logic [56:0] data);
+        logic [6:0] check;
+        check = 7'd0;
+        for (int bit_index = 0; bit_index < 57; bit_index++) begin
+            if (data[bit_index]) begin
+                check ^= data_column(bit_index);
+            end
+        end
+        return {check, data};
+    endfunction
+
+    function automatic logic [55:0] command_word(input int tile, input int entry, input int klass,
+                                                 input int row, input int stride, input int salt);
+        logic [37:0] operation;
+        operation = {6'(salt), 2'(tile), 30'(mix(32'(salt * 977 + tile * 131 + entry)))};
+        return {operation, 8'(stride), 8'(row), 2'(klass)};
+    endfunction
+
+    function automatic logic [22:0] tile_fields(input int base, input int count, input int loops);
+        return {8'(loops), 8'(count), 7'(base)};
+    endfunction
+
 endpackage

@@ -74,7 +74,9 @@ module safety_island
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        $readmemh($sformatf("tests/cases/%s_faults.hex", test_name), expected);
+        if (!built_in_bench(test_name)) begin
+            $readmemh($sformatf("tests/cases/%s_faults.hex", test_name), expected);
+        end
         while (expected_count < CASE_LINES && expected[expected_count][31:16] != 16'd0) begin
             expected_count++;
         end
@@ -84,6 +86,29 @@ module safety_island
     task automatic error(input string text);
         $display("ERROR cycle %0d: %s", cycle, text);
         errors++;
+    endtask
+
+    task automatic expect_record(input logic [15:0] code, input logic [15:0] mask = 16'hFFFF);
+        expected[expected_count] = {mask, code};
+        matched[expected_count] = 1'b0;
+        expected_count++;
+        unmatched++;
+    endtask
+
+    // Empty list and counts for the next part of a run
+    task automatic clear_records();
+        for (int line = 0; line < CASE_LINES; line++) begin
+            expected[line] = 32'd0;
+            matched[line] = 1'b0;
+        end
+        expected_count = 0;
+        unmatched = 0;
+        for (int unit = 0; unit < 5; unit++) begin
+            records[unit] = 0;
+            last_code[unit] = 16'd0;
+            handshakes[unit] = 0;
+            ack_cycle[unit] = 0;
+        end
     endtask
 
     // Records of each unit arrive in the order of the expected list

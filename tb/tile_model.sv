@@ -102,6 +102,9 @@ module tile_model
     int          reset_cycles = 0;
     logic        trace = 1'b0;
 
+    // Issues by layer number
+    int unsigned layer_issues [256] = '{default: 0};
+
     initial begin
         if ($test$plusargs("trace")) begin
             trace = 1'b1;
@@ -144,7 +147,9 @@ module tile_model
             test_name = "workload";
         end
         file_name = $sformatf("tests/cases/%s_tile%0d.hex", test_name, TILE);
-        $readmemh(file_name, lines);
+        if (!built_in_bench(test_name)) begin
+            $readmemh(file_name, lines);
+        end
 
         loops = 0;
         count = 0;
@@ -200,6 +205,60 @@ module tile_model
         end
         segment_end = find_segment_end(0);
     end
+
+    // Layer of a stream that the bench builds, with flags by row read
+    task automatic add_layer(input logic [7:0] ordinal, input logic [7:0] number, input int loops, input int count,
+                             input logic [55:0] commands [128], input logic [3:0] flags [256]);
+        logic [7:0] read_row;
+        for (int iteration = 0; iteration < loops; iteration++) begin
+            for (int offset = 0; offset < count; offset++) begin
+                read_row = commands[offset][9:2] + 8'(iteration) * commands[offset][17:10];
+                expected_command[total] = {commands[offset][55:10], read_row, commands[offset][1:0]};
+                expected_ordinal[total] = ordinal;
+                expected_number[total] = number;
+                expected_flags[total] = flags[read_row];
+                expected_variant[total] = 4'd0;
+                total++;
+            end
+        end
+        segment_end = find_segment_end(segment_begin);
+    endtask
+
+    // Streams of programs separated by a core reset
+    task automatic add_break();
+        marker[total] = 1'b1;
+        total++;
+    endtask
+
+    // Empty stream for the next part of a run, called during a core reset
+    task automatic clear_stream();
+        for (int index = 0; index < STREAM_DEPTH; index++) begin
+            marker[index] = 1'b0;
+            consumed[index] = 1'b0;
+        end
+        for (int number = 0; number < 256; number++) begin
+            layer_issues[number] = 0;
+        end
+        total = 0;
+        old_operation = 38'd0;
+        new_operation = 38'd0;
+        segment_begin = 0;
+        segment_end = 0;
+        lowest = 0;
+        for (int klass = 0; klass < 4; klass++) begin
+            pointer[klass] = 0;
+        end
+        restart_pending = 1'b0;
+        restart_position = 0;
+        restart_cycle = 0;
+        extra_served = 0;
+        watch_first = 0;
+        row_issue = 0;
+        run_start = 0;
+        replaced = 0;
+        reset_tile();
+        clear_figures();
+    endtask
 
     function automatic int find_segment_end(input int from);
         int index;
@@ -535,6 +594,7 @@ module tile_model
             run_start = cycle;
         end
 
+        layer_issues[expected_number[index]]++;
         issues++;
         if (first_issue == 0) begin
             first_issue = cycle;

@@ -9,18 +9,20 @@ diff -ruN a/tb/desc_loader.sv b/tb/desc_loader.sv
          errors = 0;
          desc_valid = 1'b0;
          desc_target = 3'd0;
-@@ -33,10 +32,7 @@
+@@ -33,11 +32,8 @@
          for (int line = 0; line < CASE_LINES; line++) begin
              words[line] = {80{1'b1}};
          end
 -        if (!$value$plusargs("test=%s", test_name)) begin
 -            test_name = "workload";
 -        end
--        $readmemh($sformatf("tests/cases/%s_desc.hex", test_name), words);
-+        $readmemh(case_file("desc"), words);
+-        if (!built_in_bench(test_name)) begin
+-            $readmemh($sformatf("tests/cases/%s_desc.hex", test_name), words);
++        if (!built_in_bench(selected_test())) begin
++            $readmemh(case_file("desc"), words);
+         end
          while (count < CASE_LINES && words[count][75:72] != 4'hF) begin
              count++;
-         end
 diff -ruN a/tb/dma_source.sv b/tb/dma_source.sv
 --- a/tb/dma_source.sv
 +++ b/tb/dma_source.sv
@@ -40,19 +42,21 @@ diff -ruN a/tb/dma_source.sv b/tb/dma_source.sv
          errors = 0;
          index = 0;
          count = 0;
-@@ -56,10 +56,7 @@
+@@ -56,11 +56,8 @@
          for (int line = 0; line < CASE_LINES; line++) begin
              beats[line] = {40{1'b1}};
          end
 -        if (!$value$plusargs("test=%s", test_name)) begin
 -            test_name = "workload";
 -        end
--        $readmemh($sformatf("tests/cases/%s_dma.hex", test_name), beats);
-+        $readmemh(case_file("dma"), beats);
+-        if (!built_in_bench(test_name)) begin
+-            $readmemh($sformatf("tests/cases/%s_dma.hex", test_name), beats);
++        if (!built_in_bench(selected_test())) begin
++            $readmemh(case_file("dma"), beats);
+         end
          while (count < CASE_LINES && beats[count] != {40{1'b1}}) begin
              count++;
-         end
-@@ -78,9 +75,19 @@
+@@ -100,9 +97,19 @@
          return count;
      endfunction
  
@@ -110,7 +114,7 @@ diff -ruN a/tb/kanun_seq_tb.sv b/tb/kanun_seq_tb.sv
              .max_outstanding  (max_outstanding)
          );
  
-@@ -1643,6 +1649,314 @@
+@@ -2092,6 +2098,314 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -422,28 +426,31 @@ diff -ruN a/tb/kanun_seq_tb.sv b/tb/kanun_seq_tb.sv
 +    endtask
 +
 +    // ------------------------------------------------------------------
-     // Run
+     // Parts of a run
      // ------------------------------------------------------------------
  
-@@ -1654,11 +1968,12 @@
-             test_name = "workload";
-         end
-         case (test_name)
--            "workload":   limit = 40000;
--            "secded":     limit = 30000;
--            "lockstep":   limit = 30000;
--            "replay":     limit = 60000;
--            default:      limit = 20000;
-+            "workload":     limit = 40000;
-+            "secded":       limit = 30000;
-+            "lockstep":     limit = 30000;
-+            "replay":       limit = 60000;
-+            "stepb":        limit = 40000;
-+            default:        limit = 20000;
+@@ -2110,6 +2424,7 @@
+             "replay_first": return 8000;
+             "reset_access": return 120000;
+             "inject_pair":  return 4000;
++            "stepb":        return 40000;
+             default:        return 20000;
          endcase
-         fork
-             begin
-@@ -1669,6 +1984,14 @@
+     endfunction
+@@ -2144,6 +2459,12 @@
+             "replay_first": run_replay_first();
+             "reset_access": run_reset_access();
+             "inject_pair":  run_inject_pair();
++            "stepb":        run_stepb();
++            "stepb_drop":   stepb_drop(1'b0);
++            "stepb_swap":   stepb_swap(1'b0);
++            "stepb_last":   stepb_last(1'b0);
++            "stepb_refuse": stepb_refuse(1'b0);
++            "stepb_reset":  stepb_reset(1'b0);
+             default:        error($sformatf("unknown test %s", name));
+         endcase
+     endtask
+@@ -2278,6 +2599,14 @@
              end
          join_none
  
@@ -458,45 +465,6 @@ diff -ruN a/tb/kanun_seq_tb.sv b/tb/kanun_seq_tb.sv
          // Both domains in reset for four ring cycles
          rst_core_n = 1'b0;
          rst_ring_n = 1'b0;
-@@ -1680,19 +2003,25 @@
-         wait_cycles(300);
- 
-         case (test_name)
--            "workload":   run_workload();
--            "reset_core": run_reset_core();
--            "reset_ring": run_reset_ring();
--            "secded":     run_secded();
--            "crc":        run_crc();
--            "lockstep":   run_lockstep();
--            "credits":    run_credits();
--            "wrap":       run_wrap();
--            "arm":        run_arm();
--            "ring":       run_ring();
--            "order":      run_order();
--            "replay":     run_replay();
--            default:      error($sformatf("unknown test %s", test_name));
-+            "workload":     run_workload();
-+            "reset_core":   run_reset_core();
-+            "reset_ring":   run_reset_ring();
-+            "secded":       run_secded();
-+            "crc":          run_crc();
-+            "lockstep":     run_lockstep();
-+            "credits":      run_credits();
-+            "wrap":         run_wrap();
-+            "arm":          run_arm();
-+            "ring":         run_ring();
-+            "order":        run_order();
-+            "replay":       run_replay();
-+            "stepb":        run_stepb();
-+            "stepb_drop":   stepb_drop(1'b0);
-+            "stepb_swap":   stepb_swap(1'b0);
-+            "stepb_last":   stepb_last(1'b0);
-+            "stepb_refuse": stepb_refuse(1'b0);
-+            "stepb_reset":  stepb_reset(1'b0);
-+            default:        error($sformatf("unknown test %s", test_name));
-         endcase
- 
-         // Final checks
 diff -ruN a/tb/kanun_tb_pkg.sv b/tb/kanun_tb_pkg.sv
 --- a/tb/kanun_tb_pkg.sv
 +++ b/tb/kanun_tb_pkg.sv
@@ -560,34 +528,21 @@ diff -ruN a/tb/safety_island.sv b/tb/safety_island.sv
          errors = 0;
          unmatched = 0;
          fault_ack = 1'b0;
-@@ -71,10 +70,10 @@
+@@ -71,11 +70,9 @@
              expected[line] = 32'd0;
              matched[line] = 1'b0;
          end
 -        if (!$value$plusargs("test=%s", test_name)) begin
 -            test_name = "workload";
+-        end
+-        if (!built_in_bench(test_name)) begin
+-            $readmemh($sformatf("tests/cases/%s_faults.hex", test_name), expected);
 +        // The stepping B runs list their records with expect_record()
-+        if (!stepping_b_test(selected_test())) begin
++        if (!stepping_b_test(selected_test()) && !built_in_bench(selected_test())) begin
 +            $readmemh(case_file("faults"), expected);
          end
--        $readmemh($sformatf("tests/cases/%s_faults.hex", test_name), expected);
          while (expected_count < CASE_LINES && expected[expected_count][31:16] != 16'd0) begin
              expected_count++;
-         end
-@@ -86,6 +85,13 @@
-         errors++;
-     endtask
- 
-+    task automatic expect_record(input logic [15:0] code, input logic [15:0] mask = 16'hFFFF);
-+        expected[expected_count] = {mask, code};
-+        matched[expected_count] = 1'b0;
-+        expected_count++;
-+        unmatched++;
-+    endtask
-+
-     // Records of each unit arrive in the order of the expected list
-     task automatic score(input logic [15:0] code);
-         int unit;
 diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
 --- a/tb/tile_model.sv
 +++ b/tb/tile_model.sv
@@ -600,9 +555,9 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
      output int           max_outstanding [4]
  );
  
-@@ -102,6 +104,14 @@
-     int          reset_cycles = 0;
-     logic        trace = 1'b0;
+@@ -105,6 +107,14 @@
+     // Issues by layer number
+     int unsigned layer_issues [256] = '{default: 0};
  
 +    // ------------------------------------------------------------------
 +    // Stepping B refusal, one bit per physical bank
@@ -615,7 +570,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
      initial begin
          if ($test$plusargs("trace")) begin
              trace = 1'b1;
-@@ -111,6 +121,9 @@
+@@ -114,6 +124,9 @@
          row_issue = 0;
          run_start = 0;
          replaced = 0;
@@ -625,7 +580,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          credit_return = 4'b0000;
          clear_figures();
          for (int index = 0; index < STREAM_DEPTH; index++) begin
-@@ -128,29 +141,26 @@
+@@ -131,24 +144,20 @@
          logic [3:0]  row_flags [256];
          logic [3:0]  row_variant [256];
          logic [55:0] commands [128];
@@ -647,11 +602,14 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
 -            test_name = "workload";
 -        end
 -        file_name = $sformatf("tests/cases/%s_tile%0d.hex", test_name, TILE);
--        $readmemh(file_name, lines);
-+        $readmemh(case_file($sformatf("tile%0d", TILE)), lines);
+-        if (!built_in_bench(test_name)) begin
+-            $readmemh(file_name, lines);
++        if (!built_in_bench(selected_test())) begin
++            $readmemh(case_file($sformatf("tile%0d", TILE)), lines);
+         end
  
          loops = 0;
-         count = 0;
+@@ -156,6 +165,7 @@
          held = 0;
          ordinal = 8'd0;
          number = 8'd0;
@@ -659,7 +617,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          for (int line = 0; line < CASE_LINES; line++) begin
              case (lines[line][79:76])
                  4'h1: begin
-@@ -158,6 +168,7 @@
+@@ -163,6 +173,7 @@
                      number = lines[line][63:56];
                      loops = int'(lines[line][23:8]);
                      count = int'(lines[line][7:0]);
@@ -667,7 +625,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
                      held = 0;
                      for (int row = 0; row < 256; row++) begin
                          row_flags[row] = 4'd0;
-@@ -172,6 +183,7 @@
+@@ -177,6 +188,7 @@
                      commands[held] = lines[line][55:0];
                      held++;
                      if (held == count) begin
@@ -675,7 +633,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
                          for (int iteration = 0; iteration < loops; iteration++) begin
                              for (int offset = 0; offset < count; offset++) begin
                                  read_row = commands[offset][9:2] + 8'(iteration) * commands[offset][17:10];
-@@ -180,9 +192,18 @@
+@@ -185,9 +197,18 @@
                                  expected_number[total] = number;
                                  expected_flags[total] = row_flags[read_row];
                                  expected_variant[total] = row_variant[read_row];
@@ -694,7 +652,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
                      end
                  end
                  4'h4: begin
-@@ -295,6 +316,7 @@
+@@ -354,6 +375,7 @@
              read_expected[slot] = 1'b0;
          end
          reads_pending = 0;
@@ -702,7 +660,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          return_next = 4'b0000;
          return_extra = 4'b0000;
          waiting = 4'b0000;
-@@ -305,8 +327,12 @@
+@@ -364,8 +386,12 @@
      // ------------------------------------------------------------------
  
      always @(posedge sample) begin
@@ -717,7 +675,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
              next_segment();
          end
          if (restart_requests != restart_seen) begin
-@@ -406,7 +432,9 @@
+@@ -465,7 +491,9 @@
              index = read_index[slot];
              read_expected[slot] = 1'b0;
              reads_pending--;
@@ -728,7 +686,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
                  error($sformatf("no read data 4 cycles after the command %014h", expected_command[index]));
              end else if (!expected_flags[index][1]) begin
                  expected = row_data(TILE, expected_ordinal[index], expected_command[index][9:2], expected_variant[index]);
-@@ -427,6 +455,57 @@
+@@ -486,6 +514,57 @@
          end
      endtask
  
@@ -786,7 +744,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
      // ------------------------------------------------------------------
      // Commands, in program order within each class
      // ------------------------------------------------------------------
-@@ -466,6 +545,7 @@
+@@ -525,6 +604,7 @@
                  end
                  restart_pending = 1'b0;
                  restart_cycle = cycle;

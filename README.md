@@ -27,17 +27,39 @@ its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
-Release 1.0 is commit c0341dc. Both revisions are signed off at both
-levels by one `make signoff` from a clean checkout of that commit
-(build g1, `runs/build-g1.rst`), which ended with every item passed and
-SIGNOFF PASS at all four levels. The build started with an empty build
-folder and was resumed in the same folder after session stops, with
-every finished stage kept because its inputs were unchanged and every
-sign-off item run again at c0341dc. The RTL is frozen at commit 2a05b80,
-and stepping B is a patch set in `eco/` that make applies to copies
-under `build/stepb/`. Later commits change the README, the records and
-pictures, and one picture target of the make rules, none of which is an
-input of a stage.
+The RTL at the head of the tree is not signed off. Commit 5364a72
+repairs five defects of the previous RTL in both levels: a late read
+fault checked in the swap cycle was reported for the wrong layer, a
+replay of a completed layer ran it a second time, a stop before a tile's
+first layer could not be replayed, a ring write across a short core
+reset could be carried out twice or despite its error flag, and two
+pending command buffer injections acted on one read. The interface
+states the rules that the repair settles (sections 2.3, 2.6, 2.7, 2.8
+and 3.1), and the `replay` run of the bench checks each defect in a
+part of its own. Both levels are being laid out again (build h1,
+`runs/build-h1.rst`), and nothing of that build is signed off:
+
+- The partition (run tile-h1) reached its final database and views.
+  Its sign-off run passed 26 groups and failed three: routing and LVS
+  (two nets from bank B's channel-mouth buffers shorted to the data
+  macro's M4 supply pins) and clocks (port skew 84.9 ps against
+  62.5 ps, clock-pin slew 127.3 ps against 60 ps, on two long branches
+  of the tree). The ECO rounds now split slow clock drivers, the
+  reroute stage now keeps a shorted net off the layer above its macro
+  pin, and the partition's rounds were started again with both changes.
+  The three groups stand in `signoff/pending`.
+- The stepping B patch, the top on the final partition, flat timing,
+  the IR sum and the hand-off views have not been run on the repaired
+  RTL. A trial of the top on tile-h1's views reached global route at
+  -239.7 ps of setup at SS.
+
+Release 1.0 is commit c0341dc, on the RTL before the repair. Both
+revisions of that RTL are signed off at both levels by one `make
+signoff` from a clean checkout of that commit (build g1,
+`runs/build-g1.rst`), which ended with every item passed and SIGNOFF
+PASS at all four levels. Stepping B is a patch set in `eco/` that make
+applies to copies under `build/stepb/`. The figures below and in the
+table of targets are those of build g1, on the RTL before the repair.
 
 - `tile_seq`, run tile-m1: SIGNOFF PASS, 28 checks pass: slack in both
   modes at every corner (setup +13.9 ps SS, hold +12.1 ps FF),
@@ -65,8 +87,9 @@ input of a stage.
   goals (no top cell changed), slack (setup +20.3 ps SS, hold +3.3 ps
   FF), routing, DRC and LVS.
 
-`signoff/pending` is empty. `make handoff`, an item of `make signoff`,
-wrote the views of both revisions from the databases of build g1.
+`signoff/pending` had no row at release 1.0. `make handoff`, an item of
+`make signoff`, wrote the views of both revisions from the databases of
+build g1.
 
 Three weaknesses of the flow are known and open. None of them affects a
 sign-off figure above.
@@ -93,7 +116,8 @@ tile-b7) was made stage by stage and also signed off at all four
 levels. Its figures are kept in the records.
 
 The targets of the specification are listed below against the measured
-results of build g1, with the run that gave each figure.
+results of build g1 (release 1.0, on the RTL before the repair), with the
+run that gave each figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
