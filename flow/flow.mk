@@ -101,19 +101,14 @@ tile_seq-route: tile_seq-grt
 # whose straight line crosses the macro row gets its buffer half way along
 # the L-shaped path around the row (ECO_LONG_NET_MIDWAY, the least distance
 # in um), since a buffer at a single load left the west port nets at 419 ps
-# (run tile-e14). Clock drivers whose register pins or tree buffer inputs
-# are over 60 ps of slew get a copy for their far sinks, as at the top
-# (ECO_CLOCK_PIN_SLEW): a branch of 154 um to the west port registers and
-# leaves routed on M3 in the sequencer fences failed port skew and clock-pin
-# slew at sign-off (run tile-h1).
-TILE_SEQ_ECO_ENV := ECO_LONG_NET_MIDWAY=60 ECO_CLOCK_PIN_SLEW=60
-TILE_SEQ_ECO_INPUTS := $(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/clock_split.tcl
+# (run tile-e14).
+TILE_SEQ_ECO_ENV := ECO_LONG_NET_MIDWAY=60
 
 tile_seq-eco: tile_seq-route
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_ECO_INPUTS),$(TILE_SEQ_ECO_ENV))
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco2,$(TILE_SEQ_ECO_INPUTS),$(TILE_SEQ_ECO_ENV))
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco3,$(TILE_SEQ_ECO_INPUTS),$(TILE_SEQ_ECO_ENV))
-	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco3,5_eco,$(TILE_SEQ_ECO_INPUTS),$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_route,5_eco1,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco1,5_eco2,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco2,5_eco3,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
+	@$(call eco_round,tile_seq,$(TILE_SEQ_THREADS),5_eco3,5_eco,$(TILE_SEQ_INPUTS) $(TILE_SEQ_DIR)/func.sdc,$(TILE_SEQ_ECO_ENV))
 	@$(STAGE) -o $(TILE_SEQ_BUILD)/5_clean.odb -l $(TILE_SEQ_BUILD)/logs/5_clean.log \
 	  -i "$(TILE_SEQ_BUILD)/5_eco.odb $(TILE_SEQ_BUILD)/reports/5_eco_drc.rpt $(TILE_SEQ_INPUTS) \
 	      $(FLOW_DIR)/scripts/reroute.tcl" -- \

@@ -111,35 +111,6 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
       }
     }
   }
-
-  # A long branch inside the tree makes every leaf behind it late, though
-  # the register pins themselves stay fast: one branch of the partition's
-  # tree ran 154 um to the west port registers' leaves, reached them with
-  # 270 ps of slew and put those registers 85 ps after the mean (run
-  # tile-h1). The driver of a tree buffer whose input is over the bound is
-  # split the same way.
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pin [get_pins -quiet "[$inst getName]/A"]
-    if {![llength $pin]} {
-      continue
-    }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} {
-      continue
-    }
-    foreach other [$input getITerms] {
-      if {[$other isOutputSignal]} {
-        dict set slow_leaves [[$other getInst] getName] [$other getInst]
-      }
-    }
-  }
   set leaf_index 0
   dict for {name driver} $slow_leaves {
     lassign [split_sinks $driver] low high
@@ -156,7 +127,7 @@ if {[info exists ::env(ECO_CLOCK_PIN_SLEW)]} {
     clone_driver $driver $far eco_leaf_${eco_target}_$leaf_index
     incr leaf_index
   }
-  puts "eco: $leaf_index clock drivers split"
+  puts "eco: $leaf_index clock leaves split"
 }
 
 # ---------------------------------------------------------------- slew repair
