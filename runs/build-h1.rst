@@ -85,12 +85,28 @@ flow's extraction at TT:
   register clock pins over 60 ps.
 
 Neither net changed after the detailed route. The ECO rounds already
-split slow clock leaves at the top; commit b21e863 lets a round also
-split the driver of a tree buffer whose input is over the bound, and
-turns the split on for the partition at 60 ps. The partition's four ECO
-rounds, its reroute and final stage were started again from tile-h1's
-routed database with that change at 00:14 UTC. Whether it clears the
-port skew and the leaf slew is not known when this record is written.
+split slow clock leaves at the top, by a copy of the leaf driver for its
+far sinks. Commit b21e863 let a round also split the driver of a tree
+buffer whose input is over the bound, and turned the split on for the
+partition at 60 ps. The partition's rounds were started again from
+tile-h1's routed database with it, and the tree fell apart:
+
+=========================  ==============  ==============  ==============
+Figure                     Round 1         Round 2         Round 3
+=========================  ==============  ==============  ==============
+Drivers split by it        14              14              not run
+Setup SS, before it        +23.6 ps        -148.4 ps       -522.2 ps
+Hold FF, before it         -41.5 ps        -130.0 ps       -95.2 ps
+Clock arrival SS, before   297.5 ps        350.1 ps        388.8 ps
+=========================  ==============  ==============  ==============
+
+Each copy adds a stage to some branches and not to their neighbours, so
+the skew grows where the slew falls, and each round found as many drivers
+to split as the one before. The run was stopped after round 2 and the
+change taken out again (commit 25572f1). The port skew and the clock-pin
+slew stay open. The tree has to be built with shorter branches at the
+clock tree stage, where the wiring is still estimated, and judged at
+global route.
 
 3 Stepping B
 ============
@@ -145,10 +161,14 @@ views.
 5 State
 =======
 
+The partition's four ECO rounds, its reroute with the blockage of
+commit 708b0e5 and its final stage were started once more from tile-h1's
+routed database at 01:21 UTC, with the rounds as in tile-h1.
+
 =====================================  ===================================
 Item                                   State
 =====================================  ===================================
-Partition                              ECO rounds running again (section 2)
+Partition                              ECO rounds running again (section 5)
 Partition sign-off                     3 groups failed on tile-h1
 Stepping B partition and top           not run on a final base
 Top                                    trial on tile-h1's views

@@ -44,10 +44,12 @@ part of its own. Both levels are being laid out again (build h1,
   (two nets from bank B's channel-mouth buffers shorted to the data
   macro's M4 supply pins) and clocks (port skew 84.9 ps against
   62.5 ps, clock-pin slew 127.3 ps against 60 ps, on two long branches
-  of the tree). The ECO rounds now split slow clock drivers, the
-  reroute stage now keeps a shorted net off the layer above its macro
-  pin, and the partition's rounds were started again with both changes.
-  The three groups stand in `signoff/pending`.
+  of the tree). The reroute stage now keeps a shorted net off the layer
+  above its macro pin, which cleared both nets in a trial, and the
+  partition's ECO rounds and reroute were started again with it. An
+  attempt to split slow clock drivers in the ECO rounds broke the tree
+  and was taken out; the clock tree stage has no fix yet. The three
+  groups stand in `signoff/pending`.
 - The stepping B patch, the top on the final partition, flat timing,
   the IR sum and the hand-off views have not been run on the repaired
   RTL. A trial of the top on tile-h1's views reached global route at
