@@ -108,6 +108,35 @@ slew stay open. The tree has to be built with shorter branches at the
 clock tree stage, where the wiring is still estimated, and judged at
 global route.
 
+Four settings of the tree stage were then tried on copies of tile-h1's
+placed database, outside the build, each through the clock tree and
+global route stages (about 7 minutes on four threads). A short script
+after global route read, at SS with the global route's parasitics, how
+far the 475 west and east port registers' clock arrival lies from the
+mean of all registers, and the worst slew at tree buffer inputs and at
+register clock pins. The unchanged stage gave the same reports as
+tile-h1, and its port figure (82.6 ps) is close to sign-off's 84.9 ps, so
+global route predicts the port skew.
+
+======================================  ==========  ===========  ============
+Tree stage setting                      Port (ps)   Tree (ps)    Pins (ps)
+======================================  ==========  ===========  ============
+As in tile-h1                           82.6        266.2        170.9
+repair_clock_nets -max_wire_length 50   80.8        238.1        113.8
+-distance_between_buffers 40            77.3        296.1        175.9
+Cluster diameter 30 um, distance 60     31.4        107.6        190.2
+Diameter 20 um, size 10, distance 60    40.7        122.9        276.5
+======================================  ==========  ===========  ============
+
+Setup and hold at global route were met in every trial (setup +45.8 to
++51.9 ps at SS, hold +11.6 to +14.8 ps at FF), where the unchanged stage
+had hold at -27.8 ps at FF.
+A cluster diameter of 30 um with a buffer every 60 um brings the port
+registers within the 62.5 ps bound, but no setting brought the register
+clock pins near 60 ps at SS: the slow ones sit on a few leaves (46 to 48
+and 52 in the last trial). Those leaves are the next thing to read. No
+tree setting is committed yet.
+
 3 Stepping B
 ============
 

@@ -109,9 +109,10 @@ sign-off figure above.
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
-CI (`.ci/run`) passed on a fresh clone of commit 0f9e5bc with an empty
-home, in 28 minutes on this machine. Later commits change only the
-README.
+CI (`.ci/run`) passed on a fresh clone of commit 536d958 with an empty
+home, in 22 minutes on this machine. Later commits change only flow
+scripts of the ECO rounds and the reroute, which CI does not run, the
+records, the README and `signoff/pending`.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
