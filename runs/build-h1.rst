@@ -187,18 +187,35 @@ its views will change, and its threads went to a trial of the reroute
 stage (section 2). The top is laid out again on the partition's final
 views.
 
-5 State
-=======
+5 Partition with the reroute's blockage
+=======================================
 
-The partition's four ECO rounds, its reroute with the blockage of
-commit 708b0e5 and its final stage were started once more from tile-h1's
-routed database at 01:21 UTC, with the rounds as in tile-h1.
+The partition's ECO rounds, its reroute with the blockage of commit
+708b0e5 and its final stage were run once more from tile-h1's routed
+database at commit 25572f1 (run tile-h2). The rounds gave the same
+databases as tile-h1's, and the reroute ended clean:
+
+.. code-block:: text
+
+   reroute: 2 nets with violations: mouth_net_14565_359 mouth_net_14553_345
+   reroute: M5 blocked over u_bank_b.u_data.u_macro/wd_in[96] of mouth_net_14565_359
+   reroute: M5 blocked over u_bank_b.u_data.u_macro/wd_in[108] of mouth_net_14553_345
+   reroute: 0 violations after the route
+
+The flow's final figures equal tile-h1's (setup +23.3 ps SS, hold +9.8 ps
+FF). ``signoff run signoff/tile_seq.toml`` on it passed routing and LVS,
+whose pending rows it then asked to remove, and every other group but
+clocks, which is unchanged (port skew 84.9 ps at SS, clock-pin slew
+127.3 ps at TT) and stays pending.
+
+6 State
+=======
 
 =====================================  ===================================
 Item                                   State
 =====================================  ===================================
-Partition                              ECO rounds running again (section 5)
-Partition sign-off                     3 groups failed on tile-h1
+Partition                              final views, run tile-h2
+Partition sign-off                     clocks open, the rest passes (h2)
 Stepping B partition and top           not run on a final base
 Top                                    trial on tile-h1's views
 Flat timing, IR sum, own checks        not run

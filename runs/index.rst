@@ -89,6 +89,7 @@ top-m1      kanun_seq  final        +20.3          0         +3.3      0        
 tile-h1     tile_seq   final        +23.3          0         +9.8      0           4      11,476
 tile-b9     tile_seq   ECO (B)      stopped        n/a       n/a       n/a         n/a    11,476
 top-h1      kanun_seq  global rt    -239.7         -13,960   -24.7     0           n/a    69,984
+tile-h2     tile_seq   final        +23.3          0         +9.8      0           0      11,476
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -119,5 +120,5 @@ Record                     Runs
 ``tile_seq-e16.rst``       tile-e16, tile-e17: long-net buffers around the macro row
 ``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
 ``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, release 1.0
-``build-h1.rst``           tile-h1, tile-b9, top-h1: layout of the repaired RTL from an empty build folder
+``build-h1.rst``           tile-h1, tile-h2, tile-b9, top-h1: layout of the repaired RTL from an empty build folder
 =========================  ===================================================

@@ -39,17 +39,16 @@ and 3.1), and the `replay` run of the bench checks each defect in a
 part of its own. Both levels are being laid out again (build h1,
 `runs/build-h1.rst`), and nothing of that build is signed off:
 
-- The partition (run tile-h1) reached its final database and views.
-  Its sign-off run passed 26 groups and failed three: routing and LVS
-  (two nets from bank B's channel-mouth buffers shorted to the data
-  macro's M4 supply pins) and clocks (port skew 84.9 ps against
-  62.5 ps, clock-pin slew 127.3 ps against 60 ps, on two long branches
-  of the tree). The reroute stage now keeps a shorted net off the layer
-  above its macro pin, which cleared both nets in a trial, and the
-  partition's ECO rounds and reroute were started again with it. An
+- The partition reached its final database and views (runs tile-h1
+  and tile-h2). Its sign-off run on tile-h2 passes every group but
+  clocks: port skew 84.9 ps against 62.5 ps and clock-pin slew 127.3 ps
+  against 60 ps, on two long branches of the tree. Two nets shorted at
+  bank B's data macro in tile-h1 are routed clean by the reroute stage,
+  which now keeps such a net off the layer above its macro pin. An
   attempt to split slow clock drivers in the ECO rounds broke the tree
-  and was taken out; the clock tree stage has no fix yet. The three
-  groups stand in `signoff/pending`.
+  and was taken out. Trials of the tree stage brought the port skew
+  within its bound at global route but not the leaf slew, and no tree
+  setting is committed. The clocks group stands in `signoff/pending`.
 - The stepping B patch, the top on the final partition, flat timing,
   the IR sum and the hand-off views have not been run on the repaired
   RTL. A trial of the top on tile-h1's views reached global route at
