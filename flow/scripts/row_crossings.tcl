@@ -7,8 +7,11 @@
 # Placement and repair see straight Steiner paths and leave nets that global
 # routing overflows on: buffers in one bank channel that drive pins in the
 # other, and macro pins whose net lies beyond the macro. The tree builder
-# clusters sinks across macros too, so on clock nets the tree's own buffers
-# move, and the registers stay.
+# clusters sinks across macros too, so on clock nets the tree's own buffer
+# that drives the net moves, and its loads stay. Moving the loads as well
+# took leaf buffers that feed registers up a channel or the copy A fence
+# down below the row, up to 70 um from their registers (clock-pin slew of
+# 160 to 240 ps at SS on global route).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -183,12 +186,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {!$crossing} {
       continue
     }
+    set driver [net_driver $net]
     foreach terminal $terminals {
       set inst [[lindex $terminal 0] getInst]
       if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
         continue
       }
-      if {$clocked && ![regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} {
+      if {$clocked && ($driver eq "NULL" || $inst ne [$driver getInst]
+                       || ![regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]])} {
         continue
       }
       $inst setLocation [lindex [$inst getLocation] 0] $below_row

@@ -35,7 +35,8 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the clock net"
 
 # ---------------------------------------------------------------- tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 
 # ---------------------------------------------------------------- macro clocks on
 proc leaf_nets {root} {

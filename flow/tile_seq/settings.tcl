@@ -57,6 +57,11 @@ set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_R
 set clock_buffers        {BUFx12f_ASAP7_75t_R}
 set macro_clock_pins     {clk rclk wclk}
+# Clusters of at most 30 um across and a buffer every 60 um along the
+# branches: the west edge's port registers were on a 154 um branch with the
+# builder's defaults and were clocked 85 ps after the mean.
+set clock_cluster_diameter 30
+set clock_buffer_distance  60
 set macro_clock_offset   2.5         ;# um from a macro's halo to its clock buffer
 set hold_margin          15.0        ;# ps, for routing and the top's flat timing
 set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
