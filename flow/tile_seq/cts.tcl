@@ -156,7 +156,7 @@ insert_buffer -buffer_cell $clock_root_buffer -net [[$clock_port getNet] getName
 
 # ---------------------------------------------------------------- legalization
 source $flow_dir/scripts/row_crossings.tcl
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire
 source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement
 estimate_parasitics -placement

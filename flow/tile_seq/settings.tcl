@@ -62,6 +62,9 @@ set macro_clock_pins     {clk rclk wclk}
 # builder's defaults and were clocked 85 ps after the mean.
 set clock_cluster_diameter 30
 set clock_buffer_distance  60
+# The macro-row rule moves tree buffers below the row after the tree is
+# built, which lengthens their input wires; those get a buffer every 50 um.
+set clock_max_wire         50
 set macro_clock_offset   2.5         ;# um from a macro's halo to its clock buffer
 set hold_margin          15.0        ;# ps, for routing and the top's flat timing
 set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
