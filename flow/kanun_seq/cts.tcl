@@ -54,8 +54,51 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock net"
 # The partitions' clock pins carry their internal latency as a clock tree
 # path in Liberty. The builder reads it, gives the partitions a macro tree of
 # their own and delays the register tree to match.
+set cluster_diameter      30       ;# um
+set buffer_distance       60       ;# um
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance
+
+# ---------------------------------------------------------------- leaf buffers to their sinks
+# The builder stands a leaf buffer at a branch point of the tree, which on
+# the tall spine can lie far from the leaf's registers (one at 153 um drove
+# registers at 300 um). Such a buffer moves to the middle of its sinks, so
+# that the long wire carries one input pin and not the whole leaf.
+set leaf_move_distance    20.0     ;# um
+set dbu [$block getDbUnitsPerMicron]
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set middle_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set middle_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $middle_x) + abs($y - $middle_y)) / double($dbu)}]
+  if {$distance > $leaf_move_distance} {
+    puts [format "cts: %-36s moved %6.1f um to its sinks" [$inst getName] $distance]
+    $inst setLocation $middle_x $middle_y
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_moves leaf buffers moved to their sinks"
 
 # ---------------------------------------------------------------- spine SRAM clocks on
 # A leaf is a net of the register tree with register sinks. Nets that reach a
@@ -175,6 +218,7 @@ foreach port_name [list $core_clock_port $ring_clock_port] {
 }
 
 # ---------------------------------------------------------------- legalization
+repair_clock_nets -max_wire_length 50
 source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
@@ -189,9 +233,11 @@ estimate_parasitics -placement
 # Sign-off holds every register clock pin to 60 ps at TT. The builder leaves
 # clock gates driving their registers straight, and an ICGx1 on a wide
 # register group reached 117 ps. Each driver of a pin over the bound here,
-# at SS, is upsized, and a strongest driver is split in two. The tree's own
-# buffers are held to the same bound: one BUFx12f drove 16 leaf buffers at
-# 154 ps, which put its leaves 200 ps late (run top-r7).
+# at SS, is upsized up to the largest size. The tree's own buffers are held
+# to the same bound: one BUFx12f drove 16 leaf buffers at 154 ps, which put
+# its leaves 200 ps late (run top-r7). A strongest driver is not split, since
+# a copy stands at its far sinks and gives its input a long branch (a 176 um
+# trunk wire and 198 ps of skew in run top-h1).
 set clock_pin_slew_bound  75.0     ;# ps at SS, about 50 ps at TT
 set gate_sizes            {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set buffer_sizes          {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -222,9 +268,6 @@ proc iterm_of {pin} {
   return [sta::sta_to_db_pin $pin]
 }
 
-source $flow_dir/scripts/clock_split.tcl
-
-set split_index 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set slow_drivers {}
   set worst_slew {}
@@ -278,17 +321,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       $driver swapMaster [[ord::get_db] findMaster $larger]
       continue
     }
-    # Strongest already: the sinks are cut in two across their longer side,
-    # and each half gets a driver at its centre, the old one and a copy.
-    lassign [split_sinks $driver] half rest
-    if {[llength $rest]} {
-      lassign [centroid $rest] x y
-      $driver setLocation $x $y
-    }
-    if {[llength $half]} {
-      clone_driver $driver $half clkbuf_split_$split_index
-      incr split_index
-    }
+    puts "cts: $name ($master_name) is at the largest size, left"
   }
   estimate_parasitics -placement
 }
