@@ -90,6 +90,9 @@ tile-h1     tile_seq   final        +23.3          0         +9.8      0        
 tile-b9     tile_seq   ECO (B)      stopped        n/a       n/a       n/a         n/a    11,476
 top-h1      kanun_seq  global rt    -239.7         -13,960   -24.7     0           n/a    69,984
 tile-h2     tile_seq   final        +23.3          0         +9.8      0           0      11,476
+tile-i1     tile_seq   final        +39.5          0         +11.0     0           0      11,476
+top-i1      kanun_seq  clock tree   -70.7          -186.5    +7.1      not run     n/a    69,984
+top-i1      kanun_seq  global rt    +1.9           0         +7.9      0           n/a    69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -121,4 +124,5 @@ Record                     Runs
 ``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
 ``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, release 1.0
 ``build-h1.rst``           tile-h1, tile-h2, tile-b9, top-h1: layout of the repaired RTL from an empty build folder
+``build-i1.rst``           tile-i1, top-i1, tile-b10: clock trees of both levels, repaired RTL
 =========================  ===================================================

@@ -35,18 +35,18 @@ kanun_seq_b,wire_length_um,398735
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21
-tile_seq,cell_area_um2,2606.71
-tile_seq,core_area_um2,11483.8
-tile_seq,die_area_um2,12011.1
+tile_seq,cell_area_um2,2595.75
+tile_seq,core_area_um2,11476.4
+tile_seq,die_area_um2,12003.7
 tile_seq,excepted_endpoints,0
 tile_seq,exceptions,1
-tile_seq,hold_slack_ns,0.012089
+tile_seq,hold_slack_ns,0.010961
 tile_seq,period_ns,1.25
-tile_seq,power_mw,32.156
-tile_seq,setup_slack_ns,0.013861
-tile_seq,synth_cells,13871
-tile_seq,timed_endpoints,16043
-tile_seq,wire_length_um,211022
+tile_seq,power_mw,31.8117
+tile_seq,setup_slack_ns,0.039519
+tile_seq,synth_cells,13985
+tile_seq,timed_endpoints,16053
+tile_seq,wire_length_um,212554
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21

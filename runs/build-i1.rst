@@ -1,0 +1,174 @@
+..
+   ------------------------------------------------------------------
+   build-i1.rst   clock trees of both levels, partition laid out again
+   ------------------------------------------------------------------
+
+=====================================================
+Build i1: clock trees of both levels, repaired RTL
+=====================================================
+
+1 Partition clock tree
+======================
+
+Build h1 left the partition's clocks group failing (port skew 84.9 ps
+at SS against 62.5 ps, clock-pin slew 127.3 ps at TT against 60 ps).
+The tree stage was tried again on copies of tile-h1's placed database,
+outside the build, through the clock tree and global route stages. A
+short script read, at SS on the global route's parasitics, how far the
+475 port registers' clock arrival lies from the mean of all registers,
+and the worst slew at tree buffer inputs and at register clock pins.
+
+The slow register clock pins all sat on leaves of the copy A fence,
+whose leaf buffers stood at the foot of the fence, 20 to 70 um from their
+registers. In the trial with a 30 um cluster diameter:
+
+.. code-block:: text
+
+   LEAF clknet_leaf_16_clk_core_regs  fo 30 maxslew 158.0 drv at 74.662 51.435  sinks bbox 72 104 76 119 grp copy_a
+   LEAF clknet_leaf_17_clk_core_regs  fo 30 maxslew 164.1 drv at 80.332 51.165  sinks bbox 76 100 81 119 grp copy_a
+   LEAF clknet_macro_4                fo  1 maxslew 238.2 drv at 75.472 51.705  sinks bbox 71 105 71 105 grp copy_a
+
+The cause is the macro-row rule of the repair stages
+(``flow/scripts/row_crossings.tcl``). A clock net with terminals on both
+sides of a macro had every tree buffer on it moved below the macro row,
+the loads included. The parent nets of these leaves reach across the
+macros, so their leaf buffers, which are the parent's loads, went down
+to the row's foot, and each leaf net then ran the height of the fence.
+The rule now moves only the tree buffer that drives such a net. Its
+loads stay at their registers, and the long wire becomes the single
+input of each leaf buffer. Tree wires lengthened that way get a buffer
+every 50 um (``repair_clock_nets -max_wire_length 50``).
+
+======================================================  ==========  ===========  ============
+Tree stage setting (global route, SS)                   Port (ps)   Tree (ps)    Pins (ps)
+======================================================  ==========  ===========  ============
+As in tile-h1                                           82.6        266.2        170.9
+Diameter 30 um, distance 60 um (build h1's best)        31.4        107.6        190.2
+As in tile-h1, macro-row rule moves drivers only        87.5        280.9        62.1
+Diameter 30, distance 60, drivers only                  46.1        197.8        62.7
+Diameter 30, distance 60, drivers only, wires 50 um     23.7        108.7        60.7
+======================================================  ==========  ===========  ============
+
+The last row is committed (commits 1a21626 and 99d82e5). The build's
+own tree and global route stages, at the flow's eight threads, gave the
+same figures as the trial at four (17,128 cells, setup +53.6 ps at SS,
+hold +12.2 ps at FF).
+
+2 Partition layout and sign-off
+==============================
+
+The partition was laid out again from its floorplan at commit 99d82e5
+(run tile-i1), in the clean checkout whose build folder held tile-h1's
+synthesis. Its stages are listed below.
+
+=================  ========  ==========================================
+Stage              Time      Note
+=================  ========  ==========================================
+Floorplan to CTS   149 s     placement equal to tile-h1's
+Global route       176 s     setup +53.6 ps SS, hold +12.2 ps FF
+Detailed route     2,035 s   0 violations
+ECO round 1        1,651 s   32 nets over the slew limit, 251 changed
+ECO round 2        1,113 s   9 nets, 35 changed
+ECO round 3        1,159 s   none over the limit, 4 changed
+ECO round 4        47 s      nothing to change
+Reroute            6 s       no net with a marker
+Final and views    84 s      setup +39.5 ps SS, hold +11.0 ps FF
+=================  ========  ==========================================
+
+``signoff run signoff/tile_seq.toml`` on tile-i1 passed every group of
+the design but two. Clocks failed only on the pending row that still
+named it, and record failed because setup at SS (+39.5 ps) lies more
+than 25 ps from release 1.0's recorded +13.9 ps:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed, 551 s
+           fail pending/*: nothing fails under the pending row tile_seq:clocks: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.039519, recorded as 0.013861 (within 0.025)
+
+=========================  ==============  ==============  ==========
+Figure (sign-off)          tile-h2         tile-i1         Limit
+=========================  ==============  ==============  ==========
+Setup, func SS             +23.3 ps        +39.5 ps        0
+Hold, func FF              +9.8 ps         +11.0 ps        0
+Port skew, func SS         84.9 ps         51.2 ps         62.5 ps
+Clock-pin slew, TT         127.3 ps        45.7 ps         60 ps
+IR drop                    n/a             0.494%          0.6%
+=========================  ==============  ==============  ==========
+
+The flow's own extraction of the first ECO round read the port
+registers 28.9 ps from the mean at SS and the register clock pins at
+45.8 ps at TT.
+
+With the row taken out of ``signoff/pending`` (commit 36cca0a), the run
+was repeated with ``--record``, which wrote tile-i1's figures into
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+3 Top clock tree
+================
+
+Top-h1 missed setup by 239.7 ps at global route, on a path whose launch
+was 198 ps late behind a 176 um trunk wire. That wire came from the tree
+stage's clock-pin slew pass, which split a strongest driver in two and
+put the copy at the middle of its far sinks. The tree stage was tried
+on copies of top-h1's placed database and tile-h2's views, outside the
+build. Its report of the partitions' balance gives the spread of the
+spine registers' clock arrival at SS.
+
+=============================================  ================  ==========  ==========
+Tree stage setting (clock tree stage)          Spine (ps, SS)    Setup SS    Hold FF
+=============================================  ================  ==========  ==========
+As in top-h1                                   589 to 876        -127.9 ps   -16.1 ps
+Diameter 30, distance 60, split leaves only    591 to 1,004      -77.2 ps    -178.3 ps
+Same, no split                                 591 to 798        -142.1 ps   -25.7 ps
+Same, wires buffered every 50 um               614 to 861        -104.3 ps   -18.2 ps
+Leaf buffers moved to their sinks              579 to 807        -145.9 ps   +7.3 ps
+=============================================  ================  ==========  ==========
+
+Splitting only leaf drivers still made copies of copies (42 drivers over
+the bound after four passes, up from 23). With no split at all, a leaf
+buffer (``clkbuf_leaf_16_clk_core_regs``) still stood at 153 um while
+its registers in the DMA steering sat at 300 um, and those registers
+were clocked 920 ps late. The builder stands a leaf buffer at a branch
+point of its tree, and on the 597 um spine that point can be far from
+the leaf. The last row moves each leaf buffer that stands more than
+20 um from the middle of its sinks to that middle (ten of them), and
+``-balance_levels`` changed nothing on it. Two settings went on to
+global route:
+
+=============================================  ===================  ==================
+Global route after repair                      Setup SS             Hold FF
+=============================================  ===================  ==================
+Top-h1                                         -239.7 ps            -24.7 ps
+Wires buffered every 50 um                     -165.0 ps            +6.1 ps
+Leaf buffers moved to their sinks              -41.8 ps             +8.1 ps
+=============================================  ===================  ==================
+
+The last one is committed (commit 440b39f). Its worst path runs from
+``scan_in[2]`` into ``u_tile0``, with the partition model's 172 ps of
+setup at the pin.
+
+4 Top on the partition's views
+==============================
+
+The top (run top-i1) was laid out on tile-i1's views from its floorplan
+at commit 440b39f. Six leaf buffers moved to their sinks, and two tree
+buffers stayed over the 75 ps bound at their largest size. The spine's
+registers are clocked from 557 to 835 ps at SS, and the partitions'
+registers 23 to 57 ps before the spine's mean.
+
+=================  ========  ==============  ==============
+Stage              Time      Setup SS        Hold FF
+=================  ========  ==============  ==============
+Placement          286 s     n/a             n/a
+Clock tree         678 s     -70.7 ps        +7.1 ps
+Global route       1,062 s   +1.9 ps         +7.9 ps
+=================  ========  ==============  ==============
+
+Global route ended without overflow. Build g1's top had +8.1 ps at the
+same stage (top-f1).

@@ -13,7 +13,7 @@ holding a CRC-16 and a layer epoch, swap roles at every layer.
 
 ![tile_seq floorplan](runs/tile_seq_floorplan.png)
 
-*The partition `tile_seq` of run tile-m1 (release 1.0), final database,
+*The partition `tile_seq` of run tile-i1 (repaired RTL), final database,
 drawn without wires by `make tile_seq-floorplan-picture` (reduced to 32
 colours): the macro row along the north edge with the tag macros at both
 ends and the command buffer below tag B, the bank channels, copy A's
@@ -36,23 +36,28 @@ reset could be carried out twice or despite its error flag, and two
 pending command buffer injections acted on one read. The interface
 states the rules that the repair settles (sections 2.3, 2.6, 2.7, 2.8
 and 3.1), and the `replay` run of the bench checks each defect in a
-part of its own. Both levels are being laid out again (build h1,
-`runs/build-h1.rst`), and nothing of that build is signed off:
+part of its own. Both levels are being laid out again (builds h1 and
+i1, `runs/build-h1.rst` and `runs/build-i1.rst`), and the four levels
+are not yet signed off together:
 
-- The partition reached its final database and views (runs tile-h1
-  and tile-h2). Its sign-off run on tile-h2 passes every group but
-  clocks: port skew 84.9 ps against 62.5 ps and clock-pin slew 127.3 ps
-  against 60 ps, on two long branches of the tree. Two nets shorted at
-  bank B's data macro in tile-h1 are routed clean by the reroute stage,
-  which now keeps such a net off the layer above its macro pin. An
-  attempt to split slow clock drivers in the ECO rounds broke the tree
-  and was taken out. Trials of the tree stage brought the port skew
-  within its bound at global route but not the leaf slew, and no tree
-  setting is committed. The clocks group stands in `signoff/pending`.
-- The stepping B patch, the top on the final partition, flat timing,
-  the IR sum and the hand-off views have not been run on the repaired
-  RTL. A trial of the top on tile-h1's views reached global route at
-  -239.7 ps of setup at SS.
+- The partition of run tile-i1 (build i1, commit 99d82e5) passes every
+  group of its sign-off run: setup +39.5 ps at SS, hold +11.0 ps at FF,
+  port skew 51.2 ps, clock-pin slew 45.7 ps at TT and IR 0.494%. The
+  clocks group, open in build h1 (84.9 ps and 127.3 ps), passes since
+  the macro-row rule of the repair stages moves only the tree buffer
+  that drives a net across the macro row, no longer its loads, and the
+  tree has 30 um clusters, a buffer every 60 um and a buffer every 50 um
+  on moved wires. Run again with `--record` once its pending row was
+  removed, the partition's sign-off ended in SIGNOFF PASS (28 checks).
+- The top's tree stage no longer splits slow drivers, and moves each
+  leaf buffer to the middle of its registers. On tile-h2's views this
+  took setup at global route from -239.7 ps to -41.8 ps at SS. On
+  tile-i1's views the top (run top-i1) reached global route with setup
+  +1.9 ps at SS, hold +7.9 ps at FF and no overflow. Its detailed
+  route and the stepping B partition (run tile-b10) were running when
+  these figures were written.
+- The stepping B top, flat timing, the IR sum, the hand-off views and
+  `make signoff` have not been run on the repaired RTL.
 
 Release 1.0 is commit c0341dc, on the RTL before the repair. Both
 revisions of that RTL are signed off at both levels by one `make
@@ -108,10 +113,9 @@ sign-off figure above.
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
-CI (`.ci/run`) passed on a fresh clone of commit 536d958 with an empty
-home, in 22 minutes on this machine. Later commits change only flow
-scripts of the ECO rounds and the reroute, which CI does not run, the
-records, the README and `signoff/pending`.
+CI (`.ci/run`) passed on a fresh clone of commit 440b39f with an empty
+home. Later commits change only the records, the README, the pictures,
+`runs/signoff.csv` and `signoff/pending`.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
