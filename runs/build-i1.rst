@@ -109,6 +109,10 @@ was repeated with ``--record``, which wrote tile-i1's figures into
 
    SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The partition's own checks on the final database (``make
+tile_seq-checks-final``) passed: constraints in both modes (6 and 6),
+the partition check (45) and the copy-register check (3).
+
 3 Top clock tree
 ================
 

@@ -97,6 +97,15 @@ table of targets are those of build g1, on the RTL before the repair.
 `make signoff`, wrote the views of both revisions from the databases of
 build g1.
 
+Every ECO and metal-change script of release 1.0 is still a stage of
+the build of the repaired RTL, so none is kept outside the build. The
+stepping B patch, its ECO rounds, slew stage and final stage (`eco/`)
+and the ECO rounds, reroute and threshold swaps of both levels
+(`flow/scripts/eco.tcl`, `reroute.tcl`, `vt_swap.tcl`) are stages of
+build i1. The split of slow clock drivers (`flow/scripts/clock_split.tcl`)
+no longer runs in the top's tree stage and still runs in the top's ECO
+rounds.
+
 Three weaknesses of the flow are known and open. None of them affects a
 sign-off figure above.
 
