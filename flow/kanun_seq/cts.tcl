@@ -332,6 +332,109 @@ detailed_placement -max_displacement {1000 300}
 read_sdc $flow_dir/kanun_seq/func.sdc
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- gated branches
+# The builder balances a clock gate's branch against plain leaves only
+# coarsely, and often delays the gate further with delay buffers. The 137
+# registers behind the DMA steering's gate, all on port paths, came 100 ps
+# after the mean. A gate whose registers lie more than the bound after the
+# mean takes its clock from one tree level up, and a tree buffer left with
+# no load is removed.
+set gate_late_bound       30.0     ;# ps at SS
+
+proc gate_nets {gate} {
+  set nets {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets [$net getId]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set arrivals {}
+  set net_arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$arrival eq "" || $iterm eq "NULL" || [get_name [get_property $pin clocks]] ne "core_clk"} {
+      continue
+    }
+    lappend arrivals $arrival
+    dict lappend net_arrivals [[$iterm getNet] getId] $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set raised 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set behind {}
+    foreach id [gate_nets $gate] {
+      if {[dict exists $net_arrivals $id]} {
+        lappend behind {*}[dict get $net_arrivals $id]
+      }
+    }
+    if {![llength $behind]} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$behind] / [llength $behind] - $mean}]
+    set driver [clock_driver [$gate findITerm CLK]]
+    if {$late <= $gate_late_bound || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    puts [format "cts: %-30s %3d registers %6.1f ps late, clock from %s" [$gate getName] [llength $behind] $late [$parent getName]]
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr raised
+  }
+  puts "cts: pass $pass, $raised clock gates take their clock from one level up"
+  if {!$raised} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "cts: $removed tree buffers without a load removed"
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- partition balance
 # The spine's registers against each partition's registers, taken as the
 # arrival at its clock pin plus the clock tree path of its timing model.
