@@ -175,4 +175,59 @@ Global route       1,062 s   +1.9 ps         +7.9 ps
 =================  ========  ==============  ==============
 
 Global route ended without overflow. Build g1's top had +8.1 ps at the
-same stage (top-f1).
+same stage (top-f1). The detailed route took 4,796 s and ended with no
+violation. With its extraction the routed top had setup -37.1 ps at SS
+(TNS -541.9 ps) and hold -7.3 ps at FF, where top-m1 had -5.5 ps and
+-10.9 ps.
+
+A short script then read the port registers of the routed top, with its
+extraction at SS: the registers that an input port's timed paths reach,
+resets left out, against the mean of the 3,500 core registers. The 137
+DMA steering registers behind one clock gate were clocked up to 93.8 ps
+after the mean (826.1 ps against 732.3 ps), where sign-off allows
+62.5 ps. The tree stage had put delay buffers ahead of that gate and of
+most others, and the gated branches came out late. The first ECO round
+was stopped and the tree stage changed once more (commit e3ed80e): a
+gate whose registers lie more than 30 ps after the mean takes its clock
+from one tree level up, three passes, and tree buffers left without a
+load are removed (18). Trials on top-i1's placement and tile-i1's views:
+
+=============================================  ==========  ==========  ===========
+Tree stage, gated branches                     Setup SS    Hold FF     Port (ps)
+=============================================  ==========  ==========  ===========
+As in top-i1 (tree stage)                      -70.7 ps    +7.1 ps     100 to 114
+Two passes, bound 35 ps (tree stage)           -35.9 ps    +7.4 ps     72.5
+Three passes, bound 30 ps (tree stage)         -24.6 ps    +7.6 ps     64.2
+Three passes, bound 30 ps (global route)       +0.8 ps     +10.0 ps    n/a
+=============================================  ==========  ==========  ===========
+
+The port column is the script's worst deviation on placement estimates.
+It is not sign-off's measure, which on the partition read 51.2 ps where
+the same kind of script read 28.9 ps, so the top's port skew stays at
+risk until its sign-off run. The top was started again from its tree
+stage at commit e3ed80e (run top-i2).
+
+5 Stepping B partition
+======================
+
+The stepping B partition (run tile-b10) was made on tile-i1's final
+database by ``make tile_seq_b-views``. The patch stage paired the two
+unnamed fill-state registers by their data input, found one changed
+endpoint (``u_east.tile_rd_valid``) and six new refusal registers, and
+copied 19 cells, of which 13 copy logic:
+
+=================  ========  ==========================================
+Stage              Time      Note
+=================  ========  ==========================================
+Patch              2,272 s   38 nets routed
+ECO round 1        2,208 s   hold -19.9 ps at FF before, 2 nets changed
+ECO round 2        52 s      nothing to change
+Reroute            8 s       no net with a marker
+Slew stage         1,625 s   one net near the limit, no buffer
+Final and views    119 s     setup +39.1 ps SS, hold +11.0 ps FF
+=================  ========  ==========================================
+
+``make tile_seq_b-frozen`` passed (macros and supply wires as in the
+base) and counted 20 logic cells added, 1 moved, 1 removed and 1
+resized. ``make tile_seq_b-scan`` shifted its four chains (730, 735,
+733 and 731 flops).

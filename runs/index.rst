@@ -93,6 +93,8 @@ tile-h2     tile_seq   final        +23.3          0         +9.8      0        
 tile-i1     tile_seq   final        +39.5          0         +11.0     0           0      11,476
 top-i1      kanun_seq  clock tree   -70.7          -186.5    +7.1      not run     n/a    69,984
 top-i1      kanun_seq  global rt    +1.9           0         +7.9      0           n/a    69,984
+top-i1      kanun_seq  routed       -37.1          -541.9    -7.3      0           0      69,984
+tile-b10    tile_seq   ECO (B)      +39.1          0         +11.0     0           0      11,476
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

@@ -49,13 +49,18 @@ are not yet signed off together:
   tree has 30 um clusters, a buffer every 60 um and a buffer every 50 um
   on moved wires. Run again with `--record` once its pending row was
   removed, the partition's sign-off ended in SIGNOFF PASS (28 checks).
-- The top's tree stage no longer splits slow drivers, and moves each
-  leaf buffer to the middle of its registers. On tile-h2's views this
-  took setup at global route from -239.7 ps to -41.8 ps at SS. On
-  tile-i1's views the top (run top-i1) reached global route with setup
-  +1.9 ps at SS, hold +7.9 ps at FF and no overflow. Its detailed
-  route and the stepping B partition (run tile-b10) were running when
-  these figures were written.
+- The top's tree stage no longer splits slow drivers, moves each leaf
+  buffer to the middle of its registers and takes a late clock gate's
+  clock from one tree level up. Run top-i1, on tile-i1's views with the
+  first two changes, routed with no violation, but its 137 DMA steering
+  registers, all on port paths, were clocked up to 93.8 ps after the
+  mean (62.5 ps allowed), so its ECO rounds were stopped. The third
+  change brought them to 64 ps on placement estimates, and the top was
+  started again from its tree stage (run top-i2, commit e3ed80e). Its
+  port skew is not known before its sign-off run.
+- The stepping B partition (run tile-b10, on tile-i1) reached its final
+  views: setup +39.1 ps at SS, hold +11.0 ps at FF, 20 logic cells
+  added, 1 moved. Its frozen check and scan shift pass.
 - The stepping B top, flat timing, the IR sum, the hand-off views and
   `make signoff` have not been run on the repaired RTL.
 
