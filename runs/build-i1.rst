@@ -231,3 +231,22 @@ Final and views    119 s     setup +39.1 ps SS, hold +11.0 ps FF
 base) and counted 20 logic cells added, 1 moved, 1 removed and 1
 resized. ``make tile_seq_b-scan`` shifted its four chains (730, 735,
 733 and 731 flops).
+
+``signoff run signoff/tile_seq_b.toml --record`` on tile-b10 ended in
+SIGNOFF PASS (29 checks, frozen and goals among them) and wrote its
+figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  ==============  ==============  ==========
+Figure (sign-off)          tile-i1         tile-b10        Limit
+=========================  ==============  ==============  ==========
+Setup, func SS             +39.5 ps        +39.1 ps        0
+Hold, func FF              +11.0 ps        +11.0 ps        0
+Port skew                  51.2 ps         51.4 ps         62.5 ps
+Clock-pin slew, TT         45.7 ps         45.8 ps         60 ps
+IR drop                    0.494%          0.494%          0.6%
+ECO cells (goals)          n/a             21              300
+=========================  ==============  ==============  ==========

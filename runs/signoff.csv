@@ -50,16 +50,16 @@ tile_seq,wire_length_um,212554
 tile_seq_b,bench_cmd_rate_pct,99.21
 tile_seq_b,bench_dma_rate_pct,100
 tile_seq_b,bench_read_rate_pct,99.21
-tile_seq_b,cell_area_um2,2609.95
-tile_seq_b,core_area_um2,11483.8
-tile_seq_b,die_area_um2,12011.1
-tile_seq_b,eco_cells,20
+tile_seq_b,cell_area_um2,2599.18
+tile_seq_b,core_area_um2,11476.4
+tile_seq_b,die_area_um2,12003.7
+tile_seq_b,eco_cells,21
 tile_seq_b,excepted_endpoints,0
 tile_seq_b,exceptions,1
-tile_seq_b,hold_slack_ns,0.010628
+tile_seq_b,hold_slack_ns,0.010988
 tile_seq_b,period_ns,1.25
-tile_seq_b,power_mw,32.1645
-tile_seq_b,setup_slack_ns,0.023124
-tile_seq_b,synth_cells,13877
-tile_seq_b,timed_endpoints,16073
-tile_seq_b,wire_length_um,211228
+tile_seq_b,power_mw,31.8195
+tile_seq_b,setup_slack_ns,0.039104
+tile_seq_b,synth_cells,14006
+tile_seq_b,timed_endpoints,16083
+tile_seq_b,wire_length_um,212664

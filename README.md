@@ -58,9 +58,10 @@ are not yet signed off together:
   change brought them to 64 ps on placement estimates, and the top was
   started again from its tree stage (run top-i2, commit e3ed80e). Its
   port skew is not known before its sign-off run.
-- The stepping B partition (run tile-b10, on tile-i1) reached its final
-  views: setup +39.1 ps at SS, hold +11.0 ps at FF, 20 logic cells
-  added, 1 moved. Its frozen check and scan shift pass.
+- The stepping B partition (run tile-b10, made on tile-i1) passes its
+  sign-off run with SIGNOFF PASS (29 checks): setup +39.1 ps at SS,
+  hold +11.0 ps at FF, port skew 51.4 ps, clock-pin slew 45.8 ps, 21
+  cells counted by goals. Its frozen check and scan shift pass.
 - The stepping B top, flat timing, the IR sum, the hand-off views and
   `make signoff` have not been run on the repaired RTL.
 
