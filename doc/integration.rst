@@ -383,33 +383,28 @@ corner with the workload's activity.
 14 What is not signed off
 =========================
 
-Both revisions pass sign-off at both levels in release 1.0, commit
-c0341dc (base: partition run tile-m1 and top run top-m1; stepping B:
-partition run tile-b8 and the base top on its views), as do flat timing
-and the drop sum. All of them ran in one ``make signoff`` from a clean
-checkout of that commit. The state of each item is listed below.
+The RTL that this document describes repairs five defects of release
+1.0 (commit c0341dc), whose two revisions passed sign-off at both levels
+with flat timing and the drop sum in one ``make signoff``. The repaired
+RTL is signed off at the partition level only. The state of each item
+is listed below.
 
 ========================================  ==========================================
-Item                                      State in release 1.0
+Item                                      State of the repaired RTL
 ========================================  ==========================================
-Partition sign-off, base                  PASS (tile-m1): setup +13.9 ps SS, hold
-                                          +12.1 ps FF, worst slew 316.7 ps
-Top sign-off, base                        PASS (top-m1): setup +20.3 ps SS, hold
-                                          +3.3 ps FF, port skew 52.2 ps, clock-pin
-                                          slew 51.1 ps at TT
-Top static drop                           1.291% VDD, 1.834% VSS against 2.4%
-Sum of both drops                         1.709% VDD, 2.174% VSS against 3%
-Flat timing of both levels                passes in both modes at SS, TT and FF
-                                          (setup +13.9 ps SS, hold +3.3 ps FF)
-Stepping B partition                      PASS (tile-b8): setup +23.1 ps SS, hold
-                                          +10.6 ps FF, worst slew 316.8 ps, 20
-                                          cells added
-Stepping B top                            PASS (top-m1 on tile-b8's views): setup
-                                          +20.3 ps SS, hold +3.3 ps FF
-Own checks of the final databases         pass at both levels; 22 of 22 chains
-                                          shift on the final netlists
-Hand-off views                            written by ``make handoff`` for both
-                                          revisions from these databases
+Partition sign-off, base                  PASS (tile-i1): setup +39.5 ps SS, hold
+                                          +11.0 ps FF, port skew 51.2 ps, clock-pin
+                                          slew 45.7 ps at TT, drop 0.494%
+Stepping B partition                      PASS (tile-b10): setup +39.1 ps SS, hold
+                                          +11.0 ps FF, 21 cells in the ECO
+Top sign-off, base                        not run; the top is being laid out again
+Top static drop and sum of both drops     not run
+Flat timing of both levels                not run
+Stepping B top                            not run
+Own checks of the final databases         pass on the base partition; the stepping
+                                          B partition's frozen check and scan
+                                          shift pass
+Hand-off views                            not written for the repaired RTL
 ========================================  ==========================================
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is
