@@ -824,11 +824,25 @@ on each of the 440 macro inputs of a partition (50 ps of SRAM hold at
 every corner), about 2,200 in all, and the channels and the band below
 their mouths keep room for them.
 
+The partition's tree has sink clusters of at most 30 um across and a
+buffer every 60 um along its branches. A tree buffer that drives a net
+across the macro row is moved below the row, and its loads stay by
+their registers, with a buffer every 50 um on the wires so lengthened.
+Moving the loads as well put leaf buffers up to 70 um from their
+registers and broke the clock-pin slew limit (run tile-h1).
+
 The top's tree balances the spine's registers against the insertion
 delay that each partition's timing model states, so the spine's mean
 arrival is the partition's clock pin arrival plus its internal latency,
-about 640 ps at SS. The spine SRAMs get a clock buffer each and the
-clock ports a strong buffer, as in the partition. The models are written
+about 670 ps at SS. The spine SRAMs get a clock buffer each and the
+clock ports a strong buffer, as in the partition. The top's tree has
+the partition's cluster and buffer spacing. On the 597 um spine the
+builder can stand a leaf buffer far from its registers, so each leaf
+buffer more than 20 um from the middle of its sinks is moved there. The
+builder also clocks gated branches late, so a clock gate whose
+registers lie more than 30 ps after the mean takes its clock from one
+tree level up, for up to three passes. No clock driver is split, since
+a copy at the far sinks gives the tree a long branch. The models are written
 from the routed partition, one corner per session, from an SDC without
 driving cells, because the top's own cells drive the partition's pins. A project script times both levels
 flat, because the top's own timing leaves out paths inside the
