@@ -207,6 +207,19 @@ the same kind of script read 28.9 ps, so the top's port skew stays at
 risk until its sign-off run. The top was started again from its tree
 stage at commit e3ed80e (run top-i2).
 
+Top-i2's tree stage gave the trial's figures (setup -24.6 ps at SS, hold
++7.6 ps at FF). Its global route, on eight threads and with the 18
+buffers removed, ended at setup -19.4 ps at SS (TNS -94.3 ps) and hold
++1.3 ps at FF, 20 ps worse than the trial's +0.8 ps. The worst paths run
+from the core reset's synchronizer (``u_reset.u_core_sync.stage2``),
+through two hold buffers of 280 ps at its root and the synchronous
+reset's buffer tree, into the enables of the fault collector's clock
+gates, which now take their clock one level earlier. The spine's
+registers are still clocked from 557 to 842 ps at SS, and that spread
+sets hold against setup on such paths. The ECO rounds and the final
+stage's threshold swaps repair setup after the route, as in build g1
+(top-m1: -26.9 ps after its first round, +20.3 ps at the end).
+
 5 Stepping B partition
 ======================
 
@@ -250,3 +263,19 @@ Clock-pin slew, TT         45.7 ps         45.8 ps         60 ps
 IR drop                    0.494%          0.494%          0.6%
 ECO cells (goals)          n/a             21              300
 =========================  ==============  ==============  ==========
+
+6 State
+=======
+
+The state of build i1 when this record was written is listed below.
+
+=====================================  ===================================
+Item                                   State
+=====================================  ===================================
+Partition                              SIGNOFF PASS (tile-i1)
+Stepping B partition                   SIGNOFF PASS (tile-b10)
+Top                                    top-i2 in detailed route
+Stepping B top                         not run, needs the top's final
+Flat timing, IR sum, hand-off views    not run, need the top's final
+Top's own checks, scan of all chains   not run, need the top's final
+=====================================  ===================================

@@ -56,8 +56,11 @@ are not yet signed off together:
   registers, all on port paths, were clocked up to 93.8 ps after the
   mean (62.5 ps allowed), so its ECO rounds were stopped. The third
   change brought them to 64 ps on placement estimates, and the top was
-  started again from its tree stage (run top-i2, commit e3ed80e). Its
-  port skew is not known before its sign-off run.
+  started again from its tree stage (run top-i2, commit e3ed80e). It
+  reached global route at -19.4 ps of setup at SS (hold +1.3 ps at FF),
+  on paths from the core reset's synchronizer into the fault
+  collector's clock gates, and was in detailed route when these figures
+  were written. Its port skew is not known before its sign-off run.
 - The stepping B partition (run tile-b10, made on tile-i1) passes its
   sign-off run with SIGNOFF PASS (29 checks): setup +39.1 ps at SS,
   hold +11.0 ps at FF, port skew 51.4 ps, clock-pin slew 45.8 ps, 21
