@@ -131,9 +131,9 @@ sign-off figure above.
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
-CI (`.ci/run`) passed on a fresh clone of commit 440b39f with an empty
-home. Later commits change only the records, the README, the pictures,
-`runs/signoff.csv` and `signoff/pending`.
+CI (`.ci/run`) passed on a fresh clone of commit 1af864b with an empty
+home, in 27 minutes beside the top's detailed route. Later commits
+change only the records and the README.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
