@@ -55,7 +55,7 @@ same figures as the trial at four (17,128 cells, setup +53.6 ps at SS,
 hold +12.2 ps at FF).
 
 2 Partition layout and sign-off
-==============================
+===============================
 
 The partition was laid out again from its floorplan at commit 99d82e5
 (run tile-i1), in the clean checkout whose build folder held tile-h1's
