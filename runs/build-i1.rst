@@ -220,6 +220,15 @@ sets hold against setup on such paths. The ECO rounds and the final
 stage's threshold swaps repair setup after the route, as in build g1
 (top-m1: -26.9 ps after its first round, +20.3 ps at the end).
 
+Read at FF on top-i2's global route database with placement estimates,
+the synchronizer is clocked at 306 ps and the DMA steering registers at
+465 ps, and the two hold buffers at the synchronizer's output serve
+those registers. Raising that gate gained little, because the levels
+above it are short wire buffers. The DMA steering's gate is the branch
+to shorten next, for example by copies of the gate that drive its leaf
+buffers directly, before the top's port skew and these reset paths can
+be settled. That was not tried.
+
 5 Stepping B partition
 ======================
 
