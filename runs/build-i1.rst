@@ -227,7 +227,13 @@ those registers. Raising that gate gained little, because the levels
 above it are short wire buffers. The DMA steering's gate is the branch
 to shorten next, for example by copies of the gate that drive its leaf
 buffers directly, before the top's port skew and these reset paths can
-be settled. That was not tried.
+be settled. One trial of that kind, outside the build on top-i1's
+placement, replaced the root buffer of each gate still more than 30 ps
+late by copies of the gate, one for every four leaf buffers, placed at
+their middle (eight gates, eleven copies). The tree stage's setup went
+from -24.6 ps to -0.6 ps at SS, but the DMA steering registers came
+95.2 ps after the mean on placement estimates, later than without the
+copies (64.2 ps), so the copies are not taken into the flow.
 
 5 Stepping B partition
 ======================
