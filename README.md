@@ -60,7 +60,9 @@ are not yet signed off together:
   reached global route at -19.4 ps of setup at SS (hold +1.3 ps at FF),
   on paths from the core reset's synchronizer into the fault
   collector's clock gates, and was in detailed route when these figures
-  were written. Its port skew is not known before its sign-off run.
+  were written. Its port skew is not known before its sign-off run and
+  is at risk, since the DMA steering's gated branch is still the late
+  one (`runs/build-i1.rst`, section 4).
 - The stepping B partition (run tile-b10, made on tile-i1) passes its
   sign-off run with SIGNOFF PASS (29 checks): setup +39.1 ps at SS,
   hold +11.0 ps at FF, port skew 51.4 ps, clock-pin slew 45.8 ps, 21
