@@ -235,6 +235,13 @@ from -24.6 ps to -0.6 ps at SS, but the DMA steering registers came
 95.2 ps after the mean on placement estimates, later than without the
 copies (64.2 ps), so the copies are not taken into the flow.
 
+Top-i2's detailed route took 3,294 s and ended with no violation. With
+its extraction the routed top had setup -40.7 ps at SS (TNS -236.0 ps)
+and hold -13.2 ps at FF, and the port script read the DMA steering
+registers 63.5 ps after the mean at SS (782.3 ps against 718.7 ps),
+where top-i1 had 93.8 ps. Its first ECO round was running when this
+record was written.
+
 5 Stepping B partition
 ======================
 
@@ -289,7 +296,7 @@ Item                                   State
 =====================================  ===================================
 Partition                              SIGNOFF PASS (tile-i1)
 Stepping B partition                   SIGNOFF PASS (tile-b10)
-Top                                    top-i2 in detailed route
+Top                                    top-i2 routed, ECO round 1 running
 Stepping B top                         not run, needs the top's final
 Flat timing, IR sum, hand-off views    not run, need the top's final
 Top's own checks, scan of all chains   not run, need the top's final

@@ -97,6 +97,7 @@ top-i1      kanun_seq  routed       -37.1          -541.9    -7.3      0        
 tile-b10    tile_seq   ECO (B)      +39.1          0         +11.0     0           0      11,476
 top-i2      kanun_seq  clock tree   -24.6          -43.2     +7.6      not run     n/a    69,984
 top-i2      kanun_seq  global rt    -19.4          -94.3     +1.3      0           n/a    69,984
+top-i2      kanun_seq  routed       -40.7          -236.0    -13.2     0           0      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

@@ -59,10 +59,12 @@ are not yet signed off together:
   started again from its tree stage (run top-i2, commit e3ed80e). It
   reached global route at -19.4 ps of setup at SS (hold +1.3 ps at FF),
   on paths from the core reset's synchronizer into the fault
-  collector's clock gates, and was in detailed route when these figures
-  were written. Its port skew is not known before its sign-off run and
-  is at risk, since the DMA steering's gated branch is still the late
-  one (`runs/build-i1.rst`, section 4).
+  collector's clock gates. It routed with no violation (setup -40.7 ps
+  at SS and hold -13.2 ps at FF with its extraction), and its first ECO
+  round was running when these figures were written. Its port skew is
+  not known before its sign-off run and is at risk: a script read the
+  DMA steering registers 63.5 ps after the mean on the routed top
+  (`runs/build-i1.rst`, section 4).
 - The stepping B partition (run tile-b10, made on tile-i1) passes its
   sign-off run with SIGNOFF PASS (29 checks): setup +39.1 ps at SS,
   hold +11.0 ps at FF, port skew 51.4 ps, clock-pin slew 45.8 ps, 21
