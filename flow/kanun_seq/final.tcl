@@ -52,6 +52,9 @@ puts $report [format "antenna nets     %6d" $antenna_nets]
 close $report
 
 # ---------------------------------------------------------------- threshold swaps
+# The port registers lie in the west and north interface modules
+set port_register_pattern {^u_(dma_steer|desc_load|fault_collector|dma_ready_gate|desc_ready_gate)[./]}
+set port_skew_target      50.0       ;# ps behind the mean at SS, against 62.5
 source $flow_dir/scripts/vt_swap.tcl
 set stage final_swapped
 source $flow_dir/scripts/report_stage.tcl
