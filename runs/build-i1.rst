@@ -239,8 +239,17 @@ Top-i2's detailed route took 3,294 s and ended with no violation. With
 its extraction the routed top had setup -40.7 ps at SS (TNS -236.0 ps)
 and hold -13.2 ps at FF, and the port script read the DMA steering
 registers 63.5 ps after the mean at SS (782.3 ps against 718.7 ps),
-where top-i1 had 93.8 ps. Its first ECO round was running when this
-record was written.
+where top-i1 had 93.8 ps.
+
+That script takes the mean over the core registers alone. Read again
+with the mean that the constraint helper of the sign-off tool gives
+(its clock arrivals of all 3,493 clock pins of ``core_clk``, macros
+included, 668.3 ps at SS), the latest port register of the routed top,
+``u_dma_steer.head_last``, lies 56.4 ps after the mean at SS and 31.0 ps
+at FF, and the earliest, ``u_dma_steer.head_tile[0]``, 35.4 ps before
+it. The top's final stage now also moves the leaf buffers of port
+registers more than 50 ps late one flavour faster, as the partition's
+does (commit a591c57).
 
 5 Stepping B partition
 ======================
