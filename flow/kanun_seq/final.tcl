@@ -52,8 +52,35 @@ puts $report [format "antenna nets     %6d" $antenna_nets]
 close $report
 
 # ---------------------------------------------------------------- threshold swaps
-# The port registers lie in the west and north interface modules
-set port_register_pattern {^u_(dma_steer|desc_load|fault_collector|dma_ready_gate|desc_ready_gate)[./]}
+# The port registers are those that the core clock's data ports time
+# against, the partitions' pins aside. Module names alone would also take
+# in registers of the same modules that touch no port.
+set data_inputs  [get_ports -filter "direction == input" {dma_* desc_* tile* si_*}]
+set data_outputs [get_ports -filter "direction == output" {dma_* desc_* tile* si_*}]
+proc add_port_register {inst} {
+  global port_registers tile_master
+  if {$inst eq "NULL" || [get_full_name $inst] eq "" || [get_property $inst ref_name] eq $tile_master} {
+    return
+  }
+  dict set port_registers [get_full_name $inst] 1
+}
+
+set port_registers {}
+foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  add_port_register [[lindex [[$path_end path] pins] 0] instance]
+}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  add_port_register [[$path_end pin] instance]
+}
+
+set escaped {}
+foreach name [dict keys $port_registers] {
+  lappend escaped [regsub -all {[][$.\\()*+?^{}|]} $name {\\&}]
+}
+puts "final: [dict size $port_registers] port registers"
+set port_register_pattern "^([join $escaped |])\$"
 set port_skew_target      50.0       ;# ps behind the mean at SS, against 62.5
 source $flow_dir/scripts/vt_swap.tcl
 set stage final_swapped
