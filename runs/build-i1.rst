@@ -251,7 +251,72 @@ it. The top's final stage now also moves the leaf buffers of port
 registers more than 50 ps late one flavour faster, as the partition's
 does (commit a591c57).
 
-5 Stepping B partition
+5 Top ECO rounds and final stage
+================================
+
+The two ECO rounds of top-i2 ran on its routed database with their own
+extractions. Each round's detailed route stopped on a pin without an
+access point (DRT-1231) at the same register,
+``u_fault_collector/tile_corrected_count[3]``, whose scan enable net
+(``net6834``) then lost its wires and was routed again in the same
+router session. The figures read at the start of each round and the
+markers that its route left are listed below.
+
+=================  ========  ===========================  ==========  ==========  =========
+Stage              Time      Changes                      Setup SS    Hold FF     Markers
+=================  ========  ===========================  ==========  ==========  =========
+ECO round 1        6,127 s   2 leaves split, 60 slew      -40.7 ps    -13.2 ps    798
+                             buffers, 58 hold buffers,
+                             317 nets
+ECO round 2        6,505 s   15 slew buffers, 17 hold     -33.1 ps    +3.1 ps     642
+                             buffers, 64 nets
+=================  ========  ===========================  ==========  ==========  =========
+
+Here the markers do not come from the retry, which build g1's record
+supposed for its own second round. The first attempt of round 1 already
+had 902 violations after its second iteration and 798 when it stopped in
+its third, and the retry came back to that count (799 after its fifth
+iteration, 798 at its 24th). Round 2 went the same way (664 before the
+stop, 642 at the end). The markers lie in the west spine, most of them
+on M1 and M2 between a supply rail and the input pin of a clock gate or
+a root clock buffer. The reroute stage read 288 nets from the second
+round's markers, most of them root nets of the spine's clock gates,
+``clk_core`` and ``clk_ring`` among them, and routed them again from new
+guides in a new session. Its violations fell as listed below.
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          1,271
+1          225
+2          132
+3          35
+4          11
+5 and 6    1
+7          0
+=========  ===========
+
+The reroute took 3,175 s. The final stage (commit 64fe66e) timed the
+rerouted database with its extraction and chose one round of 33
+threshold swaps on setup paths and 8 on the leaf buffers of port
+registers more than 50 ps behind the mean. It takes the port registers
+from the timed paths of the core clock's data ports (232 registers),
+since the first version of the stage matched them by module name and
+also took in registers that touch no port. Its figures are listed
+below.
+
+=========================  ==============  ==============
+Top, extracted (flow)      Before swaps    After swaps
+=========================  ==============  ==============
+Setup, func SS             -31.0 ps        +12.4 ps
+Setup TNS, func SS         -55.2 ps        0
+Hold, func FF              +8.7 ps         +6.2 ps
+Port registers, SS         n/a             within 48.2 ps
+Mean clock arrival, SS     670.4 ps        670.0 ps
+Router markers             0               0
+=========================  ==============  ==============
+
+6 Stepping B partition
 ======================
 
 The stepping B partition (run tile-b10) was made on tile-i1's final
@@ -295,7 +360,7 @@ IR drop                    0.494%          0.494%          0.6%
 ECO cells (goals)          n/a             21              300
 =========================  ==============  ==============  ==========
 
-6 State
+7 State
 =======
 
 The state of build i1 when this record was written is listed below.
