@@ -98,6 +98,10 @@ tile-b10    tile_seq   ECO (B)      +39.1          0         +11.0     0        
 top-i2      kanun_seq  clock tree   -24.6          -43.2     +7.6      not run     n/a    69,984
 top-i2      kanun_seq  global rt    -19.4          -94.3     +1.3      0           n/a    69,984
 top-i2      kanun_seq  routed       -40.7          -236.0    -13.2     0           0      69,984
+top-i2      kanun_seq  ECO round 1  -33.1          -138.0    +3.1      0           798    69,984
+top-i2      kanun_seq  ECO round 2  n/a            n/a       n/a       0           642    69,984
+top-i2      kanun_seq  reroute      n/a            n/a       n/a       0           0      69,984
+top-i2      kanun_seq  final        +12.4 (flow)   0         +6.2      0           0      69,984
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.

@@ -20,7 +20,7 @@ ends and the command buffer below tag B, the bank channels, copy A's
 fence in the east strip, copy B's fence at the south-east with the
 comparator between them, the read check in its fence under the data
 macros, the west pins and the tile pin field at the south-east corner.
-The top of run top-m1, drawn the same way by
+The top of run top-i2, drawn the same way by
 `make kanun_seq-floorplan-picture`, is `runs/kanun_seq_floorplan.png`:
 the four partitions stacked along the east edge and the west spine with
 its SRAMs and the dispatcher copies' fences.*
