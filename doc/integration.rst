@@ -387,7 +387,7 @@ The RTL that this document describes repairs five defects of release
 1.0 (commit c0341dc), whose two revisions passed sign-off at both levels
 with flat timing and the drop sum in one ``make signoff``. The repaired
 RTL is signed off at the partition level only. The state of each item
-is listed below.
+after ``make signoff`` on build i1 is listed below.
 
 ========================================  ==========================================
 Item                                      State of the repaired RTL
@@ -397,14 +397,18 @@ Partition sign-off, base                  PASS (tile-i1): setup +39.5 ps SS, hol
                                           slew 45.7 ps at TT, drop 0.494%
 Stepping B partition                      PASS (tile-b10): setup +39.1 ps SS, hold
                                           +11.0 ps FF, 21 cells in the ECO
-Top sign-off, base                        not run; the top is being laid out again
-Top static drop and sum of both drops     not run
-Flat timing of both levels                not run
-Stepping B top                            not run
-Own checks of the final databases         pass on the base partition; the stepping
-                                          B partition's frozen check and scan
-                                          shift pass
-Hand-off views                            not written for the repaired RTL
+Top sign-off, base                        FAIL on port skew alone (top-i2): 107.8 ps
+                                          at SS against 62.5 ps; setup +29.9 ps SS,
+                                          hold +5.5 ps FF, drop 1.825%
+Flat timing of both levels                PASS: setup +30.0 ps SS, hold +5.5 ps FF
+Stepping B top                            FAIL on the same port skew; frozen check
+                                          passes
+Sum of both static drops                  PASS (``make ir-sum``): VDD 1.713%, VSS
+                                          2.319% against 3%
+Own checks of the final databases         pass at both levels; scan shift of all
+                                          chains, copy registers and the four-state
+                                          reset check pass
+Hand-off views                            written for both revisions
 ========================================  ==========================================
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is

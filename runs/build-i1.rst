@@ -316,7 +316,84 @@ Mean clock arrival, SS     670.4 ps        670.0 ps
 Router markers             0               0
 =========================  ==============  ==============
 
-6 Stepping B partition
+6 Sign-off of build i1
+======================
+
+``make -j4 signoff SIGNOFF_CORES=4`` was started in the clean checkout
+at commit 64fe66e once the top's final stage had ended. Every stage was
+already built, so the run went straight to the sign-off items. Both
+partition revisions ended in SIGNOFF PASS, and the top failed on its
+clocks group alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL kanun_seq (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       13 of 16 items passed, 1228 s
+           fail port_skew/func/SS/core_clk: 0.10783 ns (at most 0.0625), u_fault_collector/si_fault_code[4]$_SDFFE_PN0P_/CLK at 0.5622, mean 0.67; 17 of 253 port registers over
+           fail port_skew/func/TT/core_clk: 0.077136 ns (at most 0.0625), u_fault_collector/si_fault_code[4]$_SDFFE_PN0P_/CLK at 0.4103, mean 0.4875; 17 of 253 port registers over
+           fail port_skew/func/FF/core_clk: 0.065356 ns (at most 0.0625), u_ctl_retime3/scrub$_SDFF_PN0_/CLK at 0.4493, mean 0.3839; 1 of 253 port registers over
+
+The top's figures are compared below with those of release 1.0.
+
+=========================  ==============  ==============  ==========
+Figure (sign-off)          top-m1          top-i2          Limit
+=========================  ==============  ==============  ==========
+Setup, func SS             +20.3 ps        +29.9 ps        0
+Hold, func FF              +3.3 ps         +5.5 ps         0
+Port skew, func SS         52.2 ps         107.8 ps        62.5 ps
+Clock-pin slew, TT         51.1 ps         51.0 ps         60 ps
+Static IR drop             1.834 %         1.825 %         2.4 %
+Router violations          0               0               0
+Cells in the final DB      21,850          23,013          28,000
+=========================  ==============  ==============  ==========
+
+The port registers that fail are early, not late. The final stage
+pulled the late DMA steering registers within 48.2 ps of the mean, but
+it only speeds up late leaves. Its own list of port registers (232)
+took one path to each output port, so it missed registers that feed an
+output port behind the worst one, and sign-off counts 253. A script
+read the capture clock of ``u_fault_collector/si_fault_code[4]`` on the
+final database at SS: its clock gate (``u_fault_collector/_5740_``)
+hangs on the leaf buffer ``clkbuf_leaf_14_clk_core``, behind seven of
+the tree's delay buffers, and sign-off reads the register's clock at
+562 ps against the mean of 670 ps. The same read put the fault collector's
+record registers, which touch no port, at up to 124 ps before the mean.
+The tree stage balances these gated branches against the mean only
+from the late side. Raising their clock arrival needs a change of the
+top's tree (a gated branch whose registers are early by more than a
+bound takes its clock from a later leaf) or a routed ECO of the clock
+nets, either followed by the top's ECO rounds and reroute, about five
+hours of runs. Neither was made in this build.
+
+Flat timing of both levels passed in both modes at all three corners:
+
+.. code-block:: text
+
+   mode   corner  setup WNS     setup TNS  fails   hold WNS      hold TNS  fails  unannotated  verdict
+   func   SS           30.0           0.0      0        7.7           0.0      0            0  PASS
+   func   FF          306.9           0.0      0        5.5           0.0      0            0  PASS
+   func   TT          206.6           0.0      0        7.4           0.0      0            0  PASS
+   shift  SS          342.7           0.0      0        7.7           0.0      0            0  PASS
+   shift  FF          420.3           0.0      0        5.5           0.0      0            0  PASS
+   shift  TT          392.4           0.0      0        7.4           0.0      0            0  PASS
+
+The stepping B top, which is the base top's database on tile-b10's
+views, failed on the same port skew (29 checks passed). Every other item
+of the run passed, among them the scan shift of all chains, the frozen
+checks of both stepping B levels, the own checks of both final
+databases and the hand-off views. The IR sum waits in ``make signoff``
+for the top's sign-off run and so did not run there. Run afterwards as
+``make ir-sum``, it passed:
+
+.. code-block:: text
+
+   rail    partition      top      sum    limit
+   VDD        0.424%   1.289%   1.713%    3.00%
+   VSS        0.494%   1.825%   2.319%    3.00%
+
+7 Stepping B partition
 ======================
 
 The stepping B partition (run tile-b10) was made on tile-i1's final
@@ -360,7 +437,7 @@ IR drop                    0.494%          0.494%          0.6%
 ECO cells (goals)          n/a             21              300
 =========================  ==============  ==============  ==========
 
-7 State
+8 State
 =======
 
 The state of build i1 when this record was written is listed below.
@@ -370,8 +447,9 @@ Item                                   State
 =====================================  ===================================
 Partition                              SIGNOFF PASS (tile-i1)
 Stepping B partition                   SIGNOFF PASS (tile-b10)
-Top                                    top-i2 routed, ECO round 1 running
-Stepping B top                         not run, needs the top's final
-Flat timing, IR sum, hand-off views    not run, need the top's final
-Top's own checks, scan of all chains   not run, need the top's final
+Top                                    SIGNOFF FAIL, clocks (top-i2)
+Stepping B top                         SIGNOFF FAIL, clocks (top-i2)
+Flat timing, IR sum                    PASS
+Hand-off views of both revisions       written
+Own checks, scan of all chains         PASS
 =====================================  ===================================

@@ -27,7 +27,8 @@ its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
-The RTL at the head of the tree is not signed off. Commit 5364a72
+The RTL at the head of the tree is signed off at the partition level
+only. Commit 5364a72
 repairs five defects of the previous RTL in both levels: a late read
 fault checked in the swap cycle was reported for the wrong layer, a
 replay of a completed layer ran it a second time, a stop before a tile's
@@ -36,41 +37,42 @@ reset could be carried out twice or despite its error flag, and two
 pending command buffer injections acted on one read. The interface
 states the rules that the repair settles (sections 2.3, 2.6, 2.7, 2.8
 and 3.1), and the `replay` run of the bench checks each defect in a
-part of its own. Both levels are being laid out again (builds h1 and
-i1, `runs/build-h1.rst` and `runs/build-i1.rst`), and the four levels
-are not yet signed off together:
+part of its own. Both levels were laid out again (build i1,
+`runs/build-i1.rst`), and `make -j4 signoff SIGNOFF_CORES=4` was run on
+that build in a clean checkout of commit 64fe66e. Both partition
+revisions are signed off. The top of both revisions is not: its port
+registers toward the safety island are clocked too early.
 
-- The partition of run tile-i1 (build i1, commit 99d82e5) passes every
-  group of its sign-off run: setup +39.5 ps at SS, hold +11.0 ps at FF,
-  port skew 51.2 ps, clock-pin slew 45.7 ps at TT and IR 0.494%. The
-  clocks group, open in build h1 (84.9 ps and 127.3 ps), passes since
-  the macro-row rule of the repair stages moves only the tree buffer
-  that drives a net across the macro row, no longer its loads, and the
-  tree has 30 um clusters, a buffer every 60 um and a buffer every 50 um
-  on moved wires. Run again with `--record` once its pending row was
-  removed, the partition's sign-off ended in SIGNOFF PASS (28 checks).
-- The top's tree stage no longer splits slow drivers, moves each leaf
-  buffer to the middle of its registers and takes a late clock gate's
-  clock from one tree level up. Run top-i1, on tile-i1's views with the
-  first two changes, routed with no violation, but its 137 DMA steering
-  registers, all on port paths, were clocked up to 93.8 ps after the
-  mean (62.5 ps allowed), so its ECO rounds were stopped. The third
-  change brought them to 64 ps on placement estimates, and the top was
-  started again from its tree stage (run top-i2, commit e3ed80e). It
-  reached global route at -19.4 ps of setup at SS (hold +1.3 ps at FF),
-  on paths from the core reset's synchronizer into the fault
-  collector's clock gates. It routed with no violation (setup -40.7 ps
-  at SS and hold -13.2 ps at FF with its extraction), and its first ECO
-  round was running when these figures were written. Its port skew is
-  not known before its sign-off run and is at risk: a script read the
-  DMA steering registers 63.5 ps after the mean on the routed top
-  (`runs/build-i1.rst`, section 4).
-- The stepping B partition (run tile-b10, made on tile-i1) passes its
-  sign-off run with SIGNOFF PASS (29 checks): setup +39.1 ps at SS,
-  hold +11.0 ps at FF, port skew 51.4 ps, clock-pin slew 45.8 ps, 21
-  cells counted by goals. Its frozen check and scan shift pass.
-- The stepping B top, flat timing, the IR sum, the hand-off views and
-  `make signoff` have not been run on the repaired RTL.
+- `tile_seq`, run tile-i1: SIGNOFF PASS, 28 checks. Setup +39.5 ps at
+  SS, hold +11.0 ps at FF, port skew 51.2 ps, clock-pin slew 45.7 ps at
+  TT, IR 0.494%. Its own checks on the final database pass.
+- Stepping B partition, run tile-b10 on tile-i1: SIGNOFF PASS, 29
+  checks. Setup +39.1 ps, hold +11.0 ps, 21 cells counted by goals. Its
+  frozen check and scan shift pass.
+- `kanun_seq`, run top-i2 on tile-i1's views: SIGNOFF FAIL, 28 checks
+  pass and clocks fails. Setup +29.9 ps at SS, hold +5.5 ps at FF,
+  clock-pin slew 51.0 ps at TT, IR 1.825% against 2.4%, no router
+  violation, DRC and LVS clean. Port skew is 107.8 ps at SS against
+  62.5 ps: 17 of the 253 port registers, among them
+  `u_fault_collector/si_fault_code[4]`, are clocked up to 108 ps before
+  the mean (562 ps against 670 ps). At FF one retiming register of
+  partition 3 (`u_ctl_retime3/scrub`) lies 65.4 ps after the mean.
+- Flat timing of both levels passes in both modes at SS, TT and FF
+  (setup +30.0 ps at SS, hold +5.5 ps at FF).
+- Stepping B top, top-i2's database on tile-b10's views: SIGNOFF
+  FAIL, 29 checks pass and clocks fails on the same port registers
+  (107.8 ps at SS). Its frozen check passes.
+- The scan shift simulation of all chains, the copy-register check, the
+  four-state reset check, the own checks of both final databases and
+  the hand-off views of both revisions pass in the same run. The IR sum
+  waits in `make signoff` for the top's sign-off run, so it did not run
+  there, and `make ir-sum` run afterwards passed (VDD 1.713%, VSS 2.319%
+  against 3%).
+- `signoff/pending` lists the top's clocks group of both revisions.
+  The planned fix is a change of the top's tree stage (a gated branch
+  whose registers are early by more than a bound takes its clock from a
+  later tree level), followed by the top's ECO rounds and reroute. It
+  has not been tried.
 
 Release 1.0 is commit c0341dc, on the RTL before the repair. Both
 revisions of that RTL are signed off at both levels by one `make
@@ -119,25 +121,34 @@ build i1. The split of slow clock drivers (`flow/scripts/clock_split.tcl`)
 no longer runs in the top's tree stage and still runs in the top's ECO
 rounds.
 
-Three weaknesses of the flow are known and open. None of them affects a
-sign-off figure above.
+Four weaknesses of the flow are known and open. The second bears on
+the top's port skew above, and the others affect no sign-off figure.
 
 - When the detailed route of an ECO round stops on a pin without an
   access point (DRT-1231), the round routes again in the same router
   session. In build g1 the top's second round ended that way with 676
   markers, and the reroute stage, which starts a new session, cleared
-  them all (`runs/build-g1.rst`, sections 6 and 7).
+  them all (`runs/build-g1.rst`, sections 6 and 7). In build i1 both of
+  the top's rounds stopped on the same register pin and left 798 and
+  642 markers in the west spine, which their first attempts already had
+  before the stop, and the reroute cleared them (`runs/build-i1.rst`,
+  section 5). Each round took over 100 minutes.
+- The top's final stage finds its port registers from one timed path to
+  each output port, so it knows 232 of the 253 that sign-off counts,
+  and it only speeds up late clock leaves.
 - The flow's own timing of stepping B reads no wires for the 34 nets of
   the new refusal cells, whose names the SPEF reader splits at the
   hierarchy divider. The worst path through them has +411.2 ps at SS,
-  and sign-off extracts every net itself (section 10 of that record).
+  and sign-off extracts every net itself (`runs/build-g1.rst`, section
+  10).
 - The stepping B scripts `eco/tile_seq_b.tcl` and
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
-CI (`.ci/run`) passed on a fresh clone of commit 1af864b with an empty
-home, in 27 minutes beside the top's detailed route. Later commits
-change only the records and the README.
+CI (`.ci/run`) passed on a fresh clone of commit 295360c with an empty
+home, in 26 minutes beside the top's first ECO round. Later commits
+change the top's final stage, which CI does not run, the records and
+the README.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
