@@ -53,7 +53,8 @@ close $report
 
 # ---------------------------------------------------------------- threshold swaps
 # The port registers are those that the core clock's data ports time
-# against, the partitions' pins aside. Module names alone would also take
+# against, the partitions' pins aside. An output port takes every path
+# that ends on it, since one path names only its worst register. Module names alone would also take
 # in registers of the same modules that touch no port.
 set data_inputs  [get_ports -filter "direction == input" {dma_* desc_* tile* si_*}]
 set data_outputs [get_ports -filter "direction == output" {dma_* desc_* tile* si_*}]
@@ -67,8 +68,14 @@ proc add_port_register {inst} {
 
 set port_registers {}
 foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  add_port_register [[lindex [[$path_end path] pins] 0] instance]
+                    -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  # A path's pins run from its end back to the launching clock pin
+  foreach pin [[$path_end path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      add_port_register [$pin instance]
+      break
+    }
+  }
 }
 foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
