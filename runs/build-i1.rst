@@ -352,8 +352,12 @@ Cells in the final DB      21,850          23,013          28,000
 The port registers that fail are early, not late. The final stage
 pulled the late DMA steering registers within 48.2 ps of the mean, but
 it only speeds up late leaves. Its own list of port registers (232)
-took one path to each output port, so it missed registers that feed an
-output port behind the worst one, and sign-off counts 253. A script
+took the first pin of each path to an output port as the launching
+register, but a path's pins run from its end, so no register that
+feeds an output port was in it, and sign-off counts 253. Commit a258eda
+takes the launching clock pin of every path to an output port, which
+gave 252 registers on a copy of the first round's database, the
+safety island's output registers among them. A script
 read the capture clock of ``u_fault_collector/si_fault_code[4]`` on the
 final database at SS: its clock gate (``u_fault_collector/_5740_``)
 hangs on the leaf buffer ``clkbuf_leaf_14_clk_core``, behind seven of

@@ -133,9 +133,13 @@ the top's port skew above, and the others affect no sign-off figure.
   642 markers in the west spine, which their first attempts already had
   before the stop, and the reroute cleared them (`runs/build-i1.rst`,
   section 5). Each round took over 100 minutes.
-- The top's final stage finds its port registers from one timed path to
-  each output port, so it knows 232 of the 253 that sign-off counts,
-  and it only speeds up late clock leaves.
+- The top's final stage of build i1 took the first pin of a path to an
+  output port as its launching register, but a path's pins run from
+  its end, so it knew 232 of the 253 port registers that sign-off
+  counts and none toward the safety island. Commit a258eda takes the
+  launching clock pin and every path to an output port (252 registers
+  on a copy of top-i2's first ECO round). The stage still speeds up
+  late clock leaves only, so it cannot mend early registers.
 - The flow's own timing of stepping B reads no wires for the 34 nets of
   the new refusal cells, whose names the SPEF reader splits at the
   hierarchy divider. The worst path through them has +411.2 ps at SS,
