@@ -149,10 +149,9 @@ the top's port skew above, and the others affect no sign-off figure.
   `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
   `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
 
-CI (`.ci/run`) passed on a fresh clone of commit 295360c with an empty
-home, in 26 minutes beside the top's first ECO round. Later commits
-change the top's final stage, which CI does not run, the records and
-the README.
+CI (`.ci/run`) passed on a fresh clone of commit 039e1a5 with an empty
+home, in 27 minutes. Later commits change the top's final stage, which
+CI does not run, the records and the README.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
