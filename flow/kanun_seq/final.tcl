@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $flow_dir/kanun_seq/settings.tcl
 
 # ---------------------------------------------------------------- design
-read_db $build_dir/5_clean.odb
+read_db $build_dir/5_skew.odb
 read_liberty -corner slow $tile_views/${tile_master}_ss.lib
 read_liberty -corner fast $tile_views/${tile_master}_ff.lib
 source $platform(SET_RC_TCL)
@@ -36,7 +36,7 @@ foreach corner [dict keys $timing_corners] {
 set stage final
 source $flow_dir/scripts/report_stage.tcl
 # Markers of the last detailed route, the ECO rounds' where they rerouted
-foreach drc_file [list $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
+foreach drc_file [list $build_dir/reports/5_skew_drc.rpt $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
   if {[file exists $drc_file]} {
     break
   }
@@ -52,43 +52,32 @@ puts $report [format "antenna nets     %6d" $antenna_nets]
 close $report
 
 # ---------------------------------------------------------------- threshold swaps
-# The port registers are those that the core clock's data ports time
-# against, the partitions' pins aside. An output port takes every path
-# that ends on it, since one path names only its worst register. Module names alone would also take
-# in registers of the same modules that touch no port.
-set data_inputs  [get_ports -filter "direction == input" {dma_* desc_* tile* si_*}]
-set data_outputs [get_ports -filter "direction == output" {dma_* desc_* tile* si_*}]
-proc add_port_register {inst} {
-  global port_registers tile_master
-  if {$inst eq "NULL" || [get_full_name $inst] eq "" || [get_property $inst ref_name] eq $tile_master} {
-    return
-  }
-  dict set port_registers [get_full_name $inst] 1
-}
-
-set port_registers {}
-foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-  # A path's pins run from its end back to the launching clock pin
-  foreach pin [[$path_end path] pins] {
-    if {[string match */CLK [get_full_name $pin]]} {
-      add_port_register [$pin instance]
-      break
-    }
-  }
-}
-foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  add_port_register [[$path_end pin] instance]
-}
-
-set escaped {}
-foreach name [dict keys $port_registers] {
-  lappend escaped [regsub -all {[][$.\\()*+?^{}|]} $name {\\&}]
-}
-puts "final: [dict size $port_registers] port registers"
-set port_register_pattern "^([join $escaped |])\$"
+source $flow_dir/kanun_seq/port_registers.tcl
 set port_skew_target      50.0       ;# ps behind the mean at SS, against 62.5
 source $flow_dir/scripts/vt_swap.tcl
 set stage final_swapped
 source $flow_dir/scripts/report_stage.tcl
+
+# ---------------------------------------------------------------- port registers
+# After the swaps, at both corners, as sign-off's clocks check takes them
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set report [open $build_dir/reports/final.txt a]
+foreach corner {slow fast} {
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners $corner]}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin corners} $latencies {
+    set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+    if {[regexp $port_register_pattern [get_full_name [$pin instance]]] && abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $report [format "port skew %-5s %6.1f ps  %s" $corner $worst $worst_pin]
+  puts [format "final: port registers at %s within %.1f ps of the mean (%s)" $corner [expr {abs($worst)}] $worst_pin]
+}
+close $report

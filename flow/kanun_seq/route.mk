@@ -57,6 +57,31 @@ kanun_seq-eco: kanun_seq-route
 	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_clean_drc.rpt && env REROUTE_SOURCE=5_eco2 REROUTE_TARGET=5_clean \
 	    TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ROUTE_REGIONS=$(KANUN_SEQ_DIR)/pin_corridors.tcl $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
 
+# ---------------------------------------------------------------- port registers
+# The rerouted database is extracted, the port registers' clock branches
+# that sign-off would find too early or too late are planned on that
+# extraction, and the plan is applied and routed (skew.tcl). The trunk to
+# the retiming registers of partition 3 and the fault collector's gated
+# leaves put them 108 ps from the mean in build i1.
+KANUN_SEQ_SKEW_INPUTS = $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/skew.tcl $(KANUN_SEQ_DIR)/port_registers.tcl \
+                        $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl
+
+.PHONY: kanun_seq-skew
+
+kanun_seq-skew: kanun_seq-eco
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_clean.spef -l $(KANUN_SEQ_BUILD)/logs/5_clean_spef.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_STAGE_INPUTS) $(FLOW_DIR)/scripts/extract.tcl" -- \
+	  env DATABASE=5_clean $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(FLOW_DIR)/scripts/extract.tcl)
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/reports/skew_plan.txt -l $(KANUN_SEQ_BUILD)/logs/5_skew_plan.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_BUILD)/5_clean.spef $(KANUN_SEQ_SKEW_INPUTS)" -- \
+	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
+	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/skew.tcl)
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_skew.odb -l $(KANUN_SEQ_BUILD)/logs/5_skew.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_BUILD)/5_clean.spef $(KANUN_SEQ_BUILD)/reports/skew_plan.txt \
+	      $(KANUN_SEQ_BUILD)/reports/5_clean_drc.rpt $(KANUN_SEQ_SKEW_INPUTS)" -- \
+	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_skew_drc.rpt && env SKEW_APPLY=1 SKEW_LOG=$(KANUN_SEQ_BUILD)/logs/5_skew.log \
+	    TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/skew.tcl)"
+
 # ---------------------------------------------------------------- final and GDS
 # config.mk serves synthesis and names neither the partition's LEF nor its
 # GDS. Both go to ORFS on the command line, where they replace the whole
@@ -67,9 +92,10 @@ KANUN_SEQ_GDS_LEFS   = $(shell sed -n 's/^ADDITIONAL_LEFS: *//p' $(KANUN_SEQ_BUI
                        $(TILE_SEQ_VIEWS)/tile_seq.lef
 TILE_SEQ_GDS        := $(BUILD_ROOT)/tile_seq/6_final.gds
 
-kanun_seq-final: kanun_seq-eco
+kanun_seq-final: kanun_seq-skew
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/6_final.spef -l $(KANUN_SEQ_BUILD)/logs/6_final.log \
-	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
+	  -i "$(KANUN_SEQ_BUILD)/5_skew.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/final.tcl \
+	      $(KANUN_SEQ_DIR)/port_registers.tcl \
 	      $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/vt_swap.tcl" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/final.tcl)
