@@ -64,7 +64,7 @@ kanun_seq-eco: kanun_seq-route
 # the retiming registers of partition 3 and the fault collector's gated
 # leaves put them 108 ps from the mean in build i1.
 KANUN_SEQ_SKEW_INPUTS = $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/skew.tcl $(KANUN_SEQ_DIR)/port_registers.tcl \
-                        $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl
+                        $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/fence_buffers.tcl
 
 .PHONY: kanun_seq-skew
 

@@ -423,6 +423,9 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# The fault collector's registers lie in the north fence, which the delay
+# buffers join as the ECO rounds' buffers do, or the placer finds them no site.
+source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
