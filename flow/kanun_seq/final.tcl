@@ -36,7 +36,7 @@ foreach corner [dict keys $timing_corners] {
 set stage final
 source $flow_dir/scripts/report_stage.tcl
 # Markers of the last detailed route, the ECO rounds' where they rerouted
-foreach drc_file [list $build_dir/reports/5_skew_drc.rpt $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
+foreach drc_file [list $build_dir/reports/5_skew_drc.rpt $build_dir/reports/5_skew_routed_drc.rpt $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_eco2_drc.rpt $build_dir/reports/5_eco_drc.rpt $build_dir/reports/5_eco1_drc.rpt $build_dir/reports/route_drc.rpt] {
   if {[file exists $drc_file]} {
     break
   }

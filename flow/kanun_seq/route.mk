@@ -62,7 +62,8 @@ kanun_seq-eco: kanun_seq-route
 # that sign-off would find too early or too late are planned on that
 # extraction, and the plan is applied and routed (skew.tcl). The trunk to
 # the retiming registers of partition 3 and the fault collector's gated
-# leaves put them 108 ps from the mean in build i1.
+# leaves put them 108 ps from the mean in build i1. The nets that its
+# short route leaves with markers are routed again as after the ECO rounds.
 KANUN_SEQ_SKEW_INPUTS = $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/skew.tcl $(KANUN_SEQ_DIR)/port_registers.tcl \
                         $(KANUN_SEQ_DIR)/func.sdc $(FLOW_DIR)/scripts/report_stage.tcl $(FLOW_DIR)/scripts/fence_buffers.tcl
 
@@ -76,11 +77,16 @@ kanun_seq-skew: kanun_seq-eco
 	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_BUILD)/5_clean.spef $(KANUN_SEQ_SKEW_INPUTS)" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/skew.tcl)
-	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_skew.odb -l $(KANUN_SEQ_BUILD)/logs/5_skew.log \
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_skew_routed.odb -l $(KANUN_SEQ_BUILD)/logs/5_skew.log \
 	  -i "$(KANUN_SEQ_BUILD)/5_clean.odb $(KANUN_SEQ_BUILD)/5_clean.spef $(KANUN_SEQ_BUILD)/reports/skew_plan.txt \
 	      $(KANUN_SEQ_BUILD)/reports/5_clean_drc.rpt $(KANUN_SEQ_SKEW_INPUTS)" -- \
-	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_skew_drc.rpt && env SKEW_APPLY=1 SKEW_LOG=$(KANUN_SEQ_BUILD)/logs/5_skew.log \
+	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_skew_routed_drc.rpt && env SKEW_APPLY=1 SKEW_LOG=$(KANUN_SEQ_BUILD)/logs/5_skew.log \
 	    TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/skew.tcl)"
+	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_skew.odb -l $(KANUN_SEQ_BUILD)/logs/5_skew_clean.log \
+	  -i "$(KANUN_SEQ_BUILD)/5_skew_routed.odb $(KANUN_SEQ_BUILD)/reports/5_skew_routed_drc.rpt $(KANUN_SEQ_STAGE_INPUTS) \
+	      $(FLOW_DIR)/scripts/reroute.tcl $(KANUN_SEQ_DIR)/pin_corridors.tcl" -- \
+	  sh -c "rm -f $(KANUN_SEQ_BUILD)/reports/5_skew_drc.rpt && env REROUTE_SOURCE=5_skew_routed REROUTE_TARGET=5_skew \
+	    TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) ROUTE_REGIONS=$(KANUN_SEQ_DIR)/pin_corridors.tcl $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(FLOW_DIR)/scripts/reroute.tcl)"
 
 # ---------------------------------------------------------------- final and GDS
 # config.mk serves synthesis and names neither the partition's LEF nor its

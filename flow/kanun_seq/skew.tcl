@@ -347,8 +347,8 @@ global_route -start_incremental -allow_congestion
 set edits [llength [lsearch -all -inline -regexp [split [exec cat $plan_file] "\n"] {^(delay|skip) }]]
 if {$edits == 0} {
   puts "skew: no edit planned, 5_clean.odb stands"
-  file copy -force $build_dir/5_clean.odb $build_dir/5_skew.odb
-  file copy -force $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_skew_drc.rpt
+  file copy -force $build_dir/5_clean.odb $build_dir/5_skew_routed.odb
+  file copy -force $build_dir/reports/5_clean_drc.rpt $build_dir/reports/5_skew_routed_drc.rpt
   exit
 }
 
@@ -496,8 +496,15 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- route
+# Loaded afresh, the routed top shows the router a few hundred spacing
+# markers between the rails and the pins of clock nets with the root's
+# non-default rule in the west spine, which it did not resolve in 24
+# iterations of either ECO round of build i1, while the reroute stage's
+# new session cleared them. A trial of this stage had 460 markers half way
+# through its first iteration. The route here stops after three
+# iterations, and the reroute stage routes the marked nets again.
 for {set attempt 0} {$attempt < 3} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 24 -output_drc $build_dir/reports/5_skew_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -droute_end_iter 3 -output_drc $build_dir/reports/5_skew_routed_drc.rpt -verbose 1} message]} {
     break
   }
   set log [exec cat $::env(SKEW_LOG)]
@@ -517,8 +524,6 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
 if {$attempt == 3} {
   error "skew: detailed route stopped three times on pins without access points"
 }
-set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_skew_drc.rpt]]]
+set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_skew_routed_drc.rpt]]]
 puts "skew: $violations router markers"
-set antenna_nets [check_antennas -report_file $build_dir/reports/5_skew_antenna.txt]
-puts "skew: $antenna_nets nets break an antenna rule"
-write_db $build_dir/5_skew.odb
+write_db $build_dir/5_skew_routed.odb
