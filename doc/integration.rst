@@ -380,36 +380,41 @@ takes 2.4% (16.8 mV) and each partition 0.6% (4.2 mV), because the two
 drops add at the partition's cells. The drop is analysed at the typical
 corner with the workload's activity.
 
-14 What is not signed off
-=========================
+14 Sign-off state
+=================
 
 The RTL that this document describes repairs five defects of release
-1.0 (commit c0341dc), whose two revisions passed sign-off at both levels
-with flat timing and the drop sum in one ``make signoff``. The repaired
-RTL is signed off at the partition level only. The state of each item
-after ``make signoff`` on build i1 is listed below.
+1.0 (commit c0341dc). Release 1.1 (commit 71b1ae8) is that RTL laid out
+again at both levels (build i1), and one ``make signoff`` at that commit
+ended with SIGNOFF PASS at all four levels, flat timing and the drop sum
+passing. The figures of each item are listed below.
 
 ========================================  ==========================================
-Item                                      State of the repaired RTL
+Item                                      State of release 1.1
 ========================================  ==========================================
 Partition sign-off, base                  PASS (tile-i1): setup +39.5 ps SS, hold
-                                          +11.0 ps FF, port skew 51.2 ps, clock-pin
-                                          slew 45.7 ps at TT, drop 0.494%
+                                          +11.0 ps FF, clock-pin slew 45.7 ps at
+                                          TT, drop 0.494%
 Stepping B partition                      PASS (tile-b10): setup +39.1 ps SS, hold
-                                          +11.0 ps FF, 21 cells in the ECO
-Top sign-off, base                        FAIL on port skew alone (top-i2): 107.8 ps
-                                          at SS against 62.5 ps; setup +29.9 ps SS,
-                                          hold +5.5 ps FF, drop 1.825%
-Flat timing of both levels                PASS: setup +30.0 ps SS, hold +5.5 ps FF
-Stepping B top                            FAIL on the same port skew; frozen check
-                                          passes
-Sum of both static drops                  PASS (``make ir-sum``): VDD 1.713%, VSS
-                                          2.319% against 3%
+                                          +11.0 ps FF, 20 cells added by the ECO
+Top sign-off, base                        PASS (top-i4): setup +14.7 ps SS, hold
+                                          +3.6 ps FF, port registers within
+                                          58.7 ps of the mean at SS (62.5 ps
+                                          allowed), drop 1.825%
+Flat timing of both levels                PASS: setup +14.7 ps SS, hold +3.6 ps FF
+Stepping B top                            PASS (top-i4 on tile-b10's views),
+                                          frozen against the base top
+Sum of both static drops                  PASS: VDD 1.713%, VSS 2.320% against 3%
 Own checks of the final databases         pass at both levels; scan shift of all
                                           chains, copy registers and the four-state
                                           reset check pass
 Hand-off views                            written for both revisions
 ========================================  ==========================================
+
+The port registers toward the SoC are clocked within 58.7 ps of the mean
+clock arrival at SS, the input and output budgets of section 4 count from
+that mean, and the largest offset is that of the last register of scan
+chain 16. The hold margin of the top in functional mode at FF is 3.6 ps.
 
 Some limits hold whatever the runs give. The SRAM timing at SS and FF is
 estimated from the typical model (section 3), and the SRAMs are empty

@@ -1085,7 +1085,10 @@ Clock tree      ``LEVEL-cts``         Tree with the SRAM clock pins joined after
 Global route    ``LEVEL-grt``         Slew repair, global route, repair on its parasitics,
                                       antennas
 Detailed route  ``LEVEL-route``       Fill, detailed route, antennas
-ECO rounds      ``LEVEL-eco``         Two rounds of slew and hold repair on extracted parasitics
+ECO rounds      ``LEVEL-eco``         Two rounds of slew and hold repair on extracted parasitics,
+                                      then the nets with router markers routed again
+Port registers  ``kanun_seq-skew``    Top only: delay buffers on early port-register branches,
+                                      a buffer skipped on late ones, hold repair, routing
 Final           ``LEVEL-final``       Extraction, threshold swaps, GDS
 Views           ``tile_seq-views``    Abstract and one Liberty view a corner of the routed
                                       partition, for the top
@@ -1116,6 +1119,21 @@ from -6.7 ps to -320 ps (run tile-e7). Setup is closed in the final
 stage by threshold swaps, which move failing setup paths and slow edges
 to faster cells of the same footprint, so that no wire changes. A swap
 round that breaks hold at FF is taken back.
+
+The top's port registers must lie within 5% of the period of the mean
+clock arrival at every corner, and its tree stage balances gated
+branches on estimated wires. After the ECO rounds the top's port-register
+stage times the extracted database. A branch of the tree whose registers
+are all port registers more than 45 ps before the mean at SS gets a
+chain of the tree's delay buffers (``BUFx16f`` of the slowest flavour)
+at its top, as many as bring its registers nearest the mean without
+making any late. A branch whose registers are all more than 45 ps after
+the mean takes its clock from the input of the buffer that drives it,
+which takes that buffer out of its way. Hold is then repaired as in the
+ECO rounds, and the changed nets are routed. The final stage's swaps
+then speed up the clock buffers of port registers still more than 50 ps
+after the mean at SS, from the register up, and trim the stage's delay
+chains where a hold miss at FF lies behind them.
 
 12.4 Sign-off and the project's checks
 --------------------------------------

@@ -441,8 +441,163 @@ IR drop                    0.494%          0.494%          0.6%
 ECO cells (goals)          n/a             21              300
 =========================  ==============  ==============  ==========
 
-8 State
-=======
+8 Top port registers (run top-i4)
+=================================
+
+Run top-i4 is top-i2's rerouted database taken through the new
+port-register stage (``make kanun_seq-skew``, ``flow/kanun_seq/skew.tcl``)
+and the final stage again, both at commit 5405002. The stage reads the
+extraction of the rerouted database and the mean clock arrival of the
+sign-off tool's constraint helper, and takes the port registers from
+the timed paths of every port but the clocks and resets (300 registers,
+among them the scan outputs' last registers, which sign-off counts and
+the final stage of build i1 did not). Its plan, timed with the new nets
+as ideal wires:
+
+.. code-block:: text
+
+   skew: before, worst port register -108.2 ps from the mean (u_fault_collector/si_fault_code[4]$_SDFFE_PN0P_/CLK); setup -31.0 ps SS, hold 8.7 ps FF
+   skew: early branch at u_fault_collector/_5740_/CLK, 15 registers, 15 on ports, -108.2 to -107.5 ps at SS
+   skew: 5 delay buffers, port registers 4.8 to 5.4 ps at SS, -1.0 to -0.5 at FF
+   skew: early branch at u_desc_load.ready$_DFF_P_/CLK, 1 registers, 1 on ports, -86.7 to -86.7 ps at SS
+   skew: 4 delay buffers, port registers 11.4 to 11.4 ps at SS, -6.4 to -6.4 at FF
+   skew: late branch at wire6930/A, 11 registers, 1 on ports, 60.1 to 91.4 ps at SS; skips clkbuf_leaf_16_clk_core_regs
+   skew: late branch at wire6928/A, 10 registers, 1 on ports, 42.6 to 50.1 ps at SS; skips wire6929
+
+A first trial climbed to the highest branch whose registers were all
+early, port registers or not. For the fault code registers that was the
+leaf of the fault collector (155 registers), and delaying it broke setup
+into the fault collector's clock gates by 68 ps and hold on its scan
+connections by 37 ps, so a branch now climbs only while all its
+registers are port registers. The reset ports are left out of the
+port paths, since their paths end on the reset synchronizers and are
+bounded without clock latency (a trial took the synchronizers' leaf as
+an early branch). The applied plan added 9 delay buffers, moved two
+clock inputs, and the hold repair added 33 buffers for 18 endpoints
+(the fault code registers' data and scan inputs). The delay buffers of
+the fault collector had to join its fence before legalization, as the
+ECO rounds' buffers do; without that the placer found them no site.
+
+The stage's detailed route stops after three iterations, since the
+routed top loaded afresh shows the router a few hundred spacing markers
+between the rails and clock nets with the root's non-default rule in
+the west spine. Its first attempt stopped in its third iteration on the
+pin without access point of the ECO rounds
+(``u_fault_collector/tile_corrected_count[3]``, scan enable net
+``net6834``), and the retry in the same router session went as listed
+below. The reroute stage's script then routed the 309 marked nets
+again in a new session.
+
+=================  ========  =============================================
+Stage              Time      Router violations by iteration
+=================  ========  =============================================
+Port registers     5,927 s   668, 574, stop (DRT-1231); retry 7,261,
+                             2,184, 1,749, 652; 654 markers
+Reroute            3,829 s   1,605, 308, 251, 50, 36, 12, 12, 0
+=================  ========  =============================================
+
+The final stage of build i1 read the constraints before the parasitics.
+The port budgets take as reference the register nearest the mean, which
+the constraints pick when they are read, so the stage timed the input
+ports against a register that lies 94 ps before the mean once
+extracted: on top-i4 it showed hold misses of up to 50 ps at FF on the
+DMA and descriptor inputs that a session reading the parasitics first
+does not have. The stage now reads them after the parasitics (commit
+5405002). On that timing one hold miss remained, -4.8 ps at FF on the
+scan input of the delayed descriptor ready register, and the scan
+register at the end of the trunk to partition 3's retiming registers
+(``u_ctl_retime3/scrub``) still lay 69.3 ps after the mean at SS, since
+the moved clock input feeds it over a longer wire than the ideal plan
+had it. The final stage's swaps now also speed up the first clock
+buffer with a faster flavour above a port register still over 50 ps
+after the mean (two passes: ``clkbuf_1_0_0_clk_core_regs`` from R to SL,
+and the DMA steering's leaf buffers), and trim the stage's delay chains
+behind a hold miss at FF. The swaps' figures, on the stage's own
+extraction:
+
+=========================  ==============  ==============
+Top, extracted (flow)      Before swaps    After swaps
+=========================  ==============  ==============
+Setup, func SS             -35.4 ps        +14.7 ps
+Setup TNS, func SS         -111.5 ps       0
+Hold, func FF              +3.8 ps         +3.6 ps
+Port registers, SS         n/a             within 58.7 ps
+Port registers, FF         n/a             within 51.6 ps
+Router markers             0               0
+Swaps                      n/a             50 on setup paths, 10 trims
+=========================  ==============  ==============
+
+The top's routed and floorplan pictures (``runs/kanun_seq_route.png``,
+``runs/kanun_seq_floorplan.png``) were drawn again from top-i4's final
+database by the picture script with the settings of ``make
+kanun_seq-route-picture`` and ``make kanun_seq-floorplan-picture``. The
+placement picture is top-i2's, whose placement top-i4 keeps.
+
+9 Sign-off of release 1.1
+=========================
+
+A first ``make -j4 signoff SIGNOFF_CORES=4`` at commit 5405002 failed
+the top's clocks group on its pending row alone: every clocks item
+passed, and the tool asks that a row under which nothing fails be
+removed. That run was stopped, both tops' rows were removed (commit
+71b1ae8), and ``make -j4 signoff SIGNOFF_CORES=4`` ran again in the
+clean checkout at 71b1ae8. Every stage was already built, so it went
+straight to the sign-off items:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kanun_seq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kanun_seq_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's clocks group at the three corners:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk pass 0.058701 ns (at most 0.0625), u_ctl_retime3/scrub$_SDFF_PN0_/CLK at 0.7293, mean 0.6706; 0 of 253 port registers over
+   port_skew/func/TT/core_clk pass 0.054008 ns (at most 0.0625), u_ctl_retime3/scrub$_SDFF_PN0_/CLK at 0.5421, mean 0.4881; 0 of 253 port registers over
+   port_skew/func/FF/core_clk pass 0.051581 ns (at most 0.0625), u_ctl_retime3/scrub$_SDFF_PN0_/CLK at 0.4361, mean 0.3845; 0 of 253 port registers over
+   slew/func/TT pass 51.031 ps (at most 60), u_disp_b/arm_pending[3]$_SDFF_PN0_/CLK; 0 of 3678 pins over
+
+=========================  ==============  ==============  ==========
+Figure (sign-off)          top-i2          top-i4          Limit
+=========================  ==============  ==============  ==========
+Setup, func SS             +29.9 ps        +14.7 ps        0
+Hold, func FF              +5.5 ps         +3.6 ps         0
+Port skew, func SS         107.8 ps        58.7 ps         62.5 ps
+Port skew, func FF         65.4 ps         51.6 ps         62.5 ps
+Clock-pin slew, TT         51.0 ps         51.0 ps         60 ps
+Static IR drop             1.825 %         1.825 %         2.4 %
+Router violations          0               0               0
+Cells in the final DB      23,013          23,055          28,000
+=========================  ==============  ==============  ==========
+
+Flat timing of both levels passed in both modes at all three corners,
+and the IR sum passed in the same run:
+
+.. code-block:: text
+
+   mode   corner  setup WNS     setup TNS  fails   hold WNS      hold TNS  fails  unannotated  verdict
+   func   SS           14.7           0.0      0       18.6           0.0      0            0  PASS
+   func   FF          305.2           0.0      0        3.6           0.0      0            0  PASS
+   func   TT          204.2           0.0      0       10.5           0.0      0            0  PASS
+   shift  SS          341.8           0.0      0       18.6           0.0      0            0  PASS
+   shift  FF          419.6           0.0      0        3.6           0.0      0            0  PASS
+   shift  TT          391.6           0.0      0       10.5           0.0      0            0  PASS
+
+   rail    partition      top      sum    limit
+   VDD        0.424%   1.289%   1.713%    3.00%
+   VSS        0.494%   1.825%   2.320%    3.00%
+
+The summary of ``make signoff`` listed all 20 items as PASS, and the
+verdict SIGNOFF PASS at all four levels, with 0 failed. The stepping B
+top, top-i4's database on tile-b10's views, passed its 30 checks, levels
+and frozen among them. The figures of all four levels are recorded in
+``runs/signoff.csv``.
+
+10 State
+========
 
 The state of build i1 when this record was written is listed below.
 
@@ -451,8 +606,8 @@ Item                                   State
 =====================================  ===================================
 Partition                              SIGNOFF PASS (tile-i1)
 Stepping B partition                   SIGNOFF PASS (tile-b10)
-Top                                    SIGNOFF FAIL, clocks (top-i2)
-Stepping B top                         SIGNOFF FAIL, clocks (top-i2)
+Top                                    SIGNOFF PASS (top-i4)
+Stepping B top                         SIGNOFF PASS (top-i4 on tile-b10)
 Flat timing, IR sum                    PASS
 Hand-off views of both revisions       written
 Own checks, scan of all chains         PASS

@@ -102,6 +102,9 @@ top-i2      kanun_seq  ECO round 1  -33.1          -138.0    +3.1      0        
 top-i2      kanun_seq  ECO round 2  n/a            n/a       n/a       0           642    69,984
 top-i2      kanun_seq  reroute      n/a            n/a       n/a       0           0      69,984
 top-i2      kanun_seq  final        +29.9          0         +5.5      0           0      69,952
+top-i4      kanun_seq  port regs    -31.0          -55.2     +8.7      0           654    69,952
+top-i4      kanun_seq  reroute      n/a            n/a       n/a       0           0      69,952
+top-i4      kanun_seq  final        +14.7          0         +3.6      0           0      69,952
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -133,5 +136,5 @@ Record                     Runs
 ``build-f1.rst``           tile-f1, top-f1, tile-b4 to tile-b7: both levels and stepping B from an empty build folder
 ``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, release 1.0
 ``build-h1.rst``           tile-h1, tile-h2, tile-b9, top-h1: layout of the repaired RTL from an empty build folder
-``build-i1.rst``           tile-i1, top-i1, top-i2, tile-b10: clock trees of both levels, repaired RTL, make signoff
+``build-i1.rst``           tile-i1, top-i1, top-i2, top-i4, tile-b10: clock trees of both levels, repaired RTL, port registers, make signoff
 =========================  ===================================================

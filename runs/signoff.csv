@@ -2,36 +2,36 @@ name,figure,value
 kanun_seq,bench_cmd_rate_pct,99.21
 kanun_seq,bench_dma_rate_pct,100
 kanun_seq,bench_read_rate_pct,99.21
-kanun_seq,cell_area_um2,3476.22
+kanun_seq,cell_area_um2,3482.48
 kanun_seq,core_area_um2,69243.7
 kanun_seq,die_area_um2,69951.7
 kanun_seq,excepted_endpoints,359
 kanun_seq,exceptions,16
-kanun_seq,hold_slack_ns,0.005485
+kanun_seq,hold_slack_ns,0.003633
 kanun_seq,max_delays_ns,13.475
 kanun_seq,period_ns,1.25
-kanun_seq,power_mw,144.76
-kanun_seq,setup_slack_ns,0.029926
+kanun_seq,power_mw,144.832
+kanun_seq,setup_slack_ns,0.014686
 kanun_seq,synth_cells,16700
 kanun_seq,timed_endpoints,23010
-kanun_seq,wire_length_um,414165
+kanun_seq,wire_length_um,414292
 kanun_seq_b,bench_cmd_rate_pct,99.21
 kanun_seq_b,bench_dma_rate_pct,100
 kanun_seq_b,bench_read_rate_pct,99.21
-kanun_seq_b,cell_area_um2,3476.22
+kanun_seq_b,cell_area_um2,3482.48
 kanun_seq_b,core_area_um2,69243.7
 kanun_seq_b,die_area_um2,69951.7
 kanun_seq_b,excepted_endpoints,359
 kanun_seq_b,exceptions,16
-kanun_seq_b,hold_slack_ns,0.005485
+kanun_seq_b,hold_slack_ns,0.003633
 kanun_seq_b,max_delays_ns,13.475
 kanun_seq_b,period_ns,1.25
-kanun_seq_b,power_mw,144.791
-kanun_seq_b,setup_slack_ns,0.029926
+kanun_seq_b,power_mw,144.863
+kanun_seq_b,setup_slack_ns,0.014686
 kanun_seq_b,synth_cells,16700
 kanun_seq_b,timed_endpoints,23010
 kanun_seq_b,top_cells_changed,0
-kanun_seq_b,wire_length_um,414165
+kanun_seq_b,wire_length_um,414292
 tile_seq,bench_cmd_rate_pct,99.21
 tile_seq,bench_dma_rate_pct,100
 tile_seq,bench_read_rate_pct,99.21

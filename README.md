@@ -20,28 +20,26 @@ ends and the command buffer below tag B, the bank channels, copy A's
 fence in the east strip, copy B's fence at the south-east with the
 comparator between them, the read check in its fence under the data
 macros, the west pins and the tile pin field at the south-east corner.
-The top of run top-i2, drawn the same way by
+The top of run top-i4, drawn the same way by
 `make kanun_seq-floorplan-picture`, is `runs/kanun_seq_floorplan.png`:
 the four partitions stacked along the east edge and the west spine with
 its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
-The RTL at the head of the tree is signed off at the partition level
-only. Commit 5364a72
-repairs five defects of the previous RTL in both levels: a late read
-fault checked in the swap cycle was reported for the wrong layer, a
-replay of a completed layer ran it a second time, a stop before a tile's
-first layer could not be replayed, a ring write across a short core
-reset could be carried out twice or despite its error flag, and two
-pending command buffer injections acted on one read. The interface
-states the rules that the repair settles (sections 2.3, 2.6, 2.7, 2.8
-and 3.1), and the `replay` run of the bench checks each defect in a
-part of its own. Both levels were laid out again (build i1,
-`runs/build-i1.rst`), and `make -j4 signoff SIGNOFF_CORES=4` was run on
-that build in a clean checkout of commit 64fe66e. Both partition
-revisions are signed off. The top of both revisions is not: its port
-registers toward the safety island are clocked too early.
+Release 1.1 is commit 71b1ae8, on the repaired RTL. `make -j4 signoff
+SIGNOFF_CORES=4` in a clean checkout of that commit ended with every
+item passed and SIGNOFF PASS at all four levels (build i1,
+`runs/build-i1.rst`). Commit 5364a72 repairs five defects of the
+previous RTL in both levels: a late read fault checked in the swap cycle
+was reported for the wrong layer, a replay of a completed layer ran it a
+second time, a stop before a tile's first layer could not be replayed, a
+ring write across a short core reset could be carried out twice or
+despite its error flag, and two pending command buffer injections acted
+on one read. The interface states the rules that the repair settles
+(sections 2.3, 2.6, 2.7, 2.8 and 3.1), and the `replay` run of the bench
+checks each defect in a part of its own. Both levels were laid out
+again. The figures below are those of that run.
 
 - `tile_seq`, run tile-i1: SIGNOFF PASS, 28 checks. Setup +39.5 ps at
   SS, hold +11.0 ps at FF, port skew 51.2 ps, clock-pin slew 45.7 ps at
@@ -49,38 +47,39 @@ registers toward the safety island are clocked too early.
 - Stepping B partition, run tile-b10 on tile-i1: SIGNOFF PASS, 29
   checks. Setup +39.1 ps, hold +11.0 ps, 21 cells counted by goals. Its
   frozen check and scan shift pass.
-- `kanun_seq`, run top-i2 on tile-i1's views: SIGNOFF FAIL, 28 checks
-  pass and clocks fails. Setup +29.9 ps at SS, hold +5.5 ps at FF,
-  clock-pin slew 51.0 ps at TT, IR 1.825% against 2.4%, no router
-  violation, DRC and LVS clean. Port skew is 107.8 ps at SS against
-  62.5 ps: 17 of the 253 port registers, among them
-  `u_fault_collector/si_fault_code[4]`, are clocked up to 108 ps before
-  the mean (562 ps against 670 ps). At FF one retiming register of
-  partition 3 (`u_ctl_retime3/scrub`) lies 65.4 ps after the mean.
+- `kanun_seq`, run top-i4 on tile-i1's views: SIGNOFF PASS, 29 checks.
+  Setup +14.7 ps at SS, hold +3.6 ps at FF, port registers within
+  58.7 ps of the mean at SS, 54.0 ps at TT and 51.6 ps at FF against
+  62.5 ps, clock-pin slew 51.0 ps at TT, IR 1.825% against 2.4%, no
+  router violation, DRC and LVS clean, 23,055 cells. Its own checks on
+  the final database pass.
 - Flat timing of both levels passes in both modes at SS, TT and FF
-  (setup +30.0 ps at SS, hold +5.5 ps at FF).
-- Stepping B top, top-i2's database on tile-b10's views: SIGNOFF
-  FAIL, 29 checks pass and clocks fails on the same port registers
-  (107.8 ps at SS). Its frozen check passes.
-- The scan shift simulation of all chains, the copy-register check, the
-  four-state reset check, the own checks of both final databases and
-  the hand-off views of both revisions pass in the same run. The IR sum
-  waits in `make signoff` for the top's sign-off run, so it did not run
-  there, and `make ir-sum` run afterwards passed (VDD 1.713%, VSS 2.319%
-  against 3%).
-- `signoff/pending` lists the top's clocks group of both revisions.
-  The planned fix is a change of the top's tree stage (a gated branch
-  whose registers are early by more than a bound takes its clock from a
-  later tree level), followed by the top's ECO rounds and reroute. It
-  has not been tried.
+  (setup +14.7 ps at SS, hold +3.6 ps at FF). The IR sum passes (VDD
+  1.713%, VSS 2.320% against 3%).
+- Stepping B top, top-i4's database on tile-b10's views: SIGNOFF PASS,
+  30 checks, levels and frozen among them. `make kanun_seq_b-frozen`
+  passes too.
+- The scan shift simulation of all 22 chains, the copy-register check,
+  the four-state reset check and the hand-off views of both revisions
+  pass in the same run. `signoff/pending` has no row.
+
+Run top-i4 is top-i2's rerouted database taken through the top's new
+port-register stage (`make kanun_seq-skew`) and the final stage again.
+In top-i2 the safety island's fault code registers sat 108 ps before the
+mean behind a clock gate on a leaf near the root. The stage adds the
+tree's delay buffers at the top of a branch whose registers are all
+early port registers, moves the clock input of a late branch above the
+buffer that drives it, repairs hold and routes the changed nets; the
+final stage's swaps then speed up the clock buffers of port registers
+still late (`runs/build-i1.rst`, section 8).
 
 Release 1.0 is commit c0341dc, on the RTL before the repair. Both
 revisions of that RTL are signed off at both levels by one `make
 signoff` from a clean checkout of that commit (build g1,
 `runs/build-g1.rst`), which ended with every item passed and SIGNOFF
 PASS at all four levels. Stepping B is a patch set in `eco/` that make
-applies to copies under `build/stepb/`. The figures below and in the
-table of targets are those of build g1, on the RTL before the repair.
+applies to copies under `build/stepb/`. The figures below are those of
+build g1, on the RTL before the repair.
 
 - `tile_seq`, run tile-m1: SIGNOFF PASS, 28 checks pass: slack in both
   modes at every corner (setup +13.9 ps SS, hold +12.1 ps FF),
@@ -117,12 +116,14 @@ the build of the repaired RTL, so none is kept outside the build. The
 stepping B patch, its ECO rounds, slew stage and final stage (`eco/`)
 and the ECO rounds, reroute and threshold swaps of both levels
 (`flow/scripts/eco.tcl`, `reroute.tcl`, `vt_swap.tcl`) are stages of
-build i1. The split of slow clock drivers (`flow/scripts/clock_split.tcl`)
-no longer runs in the top's tree stage and still runs in the top's ECO
-rounds.
+build i1, and the top's port-register stage (`flow/kanun_seq/skew.tcl`)
+is new in it. The split of slow clock drivers
+(`flow/scripts/clock_split.tcl`) no longer runs in the top's tree stage
+and still runs in the top's ECO rounds.
 
-Four weaknesses of the flow are known and open. The second bears on
-the top's port skew above, and the others affect no sign-off figure.
+Five weaknesses of the flow are known and open. None fails a sign-off
+item of release 1.1; the second and third bear on the top's port skew
+and hold margins.
 
 - When the detailed route of an ECO round stops on a pin without an
   access point (DRT-1231), the round routes again in the same router
@@ -132,34 +133,61 @@ the top's port skew above, and the others affect no sign-off figure.
   the top's rounds stopped on the same register pin and left 798 and
   642 markers in the west spine, which their first attempts already had
   before the stop, and the reroute cleared them (`runs/build-i1.rst`,
-  section 5). Each round took over 100 minutes.
-- The top's final stage of build i1 took the first pin of a path to an
-  output port as its launching register, but a path's pins run from
-  its end, so it knew 232 of the 253 port registers that sign-off
-  counts and none toward the safety island. Commit a258eda takes the
-  launching clock pin and every path to an output port (252 registers
-  on a copy of top-i2's first ECO round). The stage still speeds up
-  late clock leaves only, so it cannot mend early registers.
+  section 5). Each round took over 100 minutes. The port-register
+  stage's route stopped on the same pin too, its retry started from
+  7,261 violations, and the reroute of its 309 marked nets cleared them
+  (section 8); the two took 2.7 hours for 42 new cells.
+- The port-register stage plans on the extraction with its new nets as
+  ideal wires. The late branch of the trunk to partition 3's retiming
+  registers came out 69.3 ps after the mean at SS once routed, where
+  the plan had 13 ps, and only the final stage's swaps brought it to
+  58.7 ps against 62.5 ps: 3.8 ps of margin at SS.
+- The port-register stage reads the constraints before the parasitics,
+  as the final stage did until commit 5405002, so its hold repair timed
+  the input ports against a reference register picked without wires.
+  Sign-off's hold at FF is +3.6 ps on the final database.
 - The flow's own timing of stepping B reads no wires for the 34 nets of
   the new refusal cells, whose names the SPEF reader splits at the
   hierarchy divider. The worst path through them has +411.2 ps at SS,
   and sign-off extracts every net itself (`runs/build-g1.rst`, section
   10).
 - The stepping B scripts `eco/tile_seq_b.tcl` and
-  `eco/tile_seq_b_slew.tcl` repeat parts of the ECO round's script
-  `flow/scripts/eco.tcl`, among them its fill restore (21 lines).
+  `eco/tile_seq_b_slew.tcl` and the top's port-register stage
+  `flow/kanun_seq/skew.tcl` repeat parts of the ECO round's script
+  `flow/scripts/eco.tcl`, among them its fill restore (21 lines in the
+  stepping B scripts, 45 in the port-register stage) and its router
+  retry.
 
-CI (`.ci/run`) passed on a fresh clone of commit 039e1a5 with an empty
-home, in 27 minutes. Later commits change the top's final stage, which
-CI does not run, the records and the README.
+CI (`.ci/run`) passed on a fresh clone of commit e417a9e with an empty
+home, in 25 minutes. Later commits change the top's final stage, which
+CI does not run, the pending rows, the records and the README.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
 levels. Its figures are kept in the records.
 
-The targets of the specification are listed below against the measured
-results of build g1 (release 1.0, on the RTL before the repair), with the
-run that gave each figure.
+The targets of the specification that the layout decides are listed
+below against the sign-off results of release 1.1 (build i1, `make
+signoff` at commit 71b1ae8), with the run that gave each figure.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Core clock 800 MHz, setup at SS with 5% OCV and 40 ps | partition +39.5 ps; top +14.7 ps; flat +14.7 ps; stepping B partition +39.1 ps, top as the base top | tile-i1, top-i4, tile-b10 |
+| Hold at FF, 10 ps uncertainty | partition +11.0 ps; top +3.6 ps; flat +3.6 ps; stepping B partition +11.0 ps | tile-i1, top-i4, tile-b10 |
+| Port registers within 5% of the period of the mean | partition 27.2 ps (func, SS); top 58.7 ps at SS, 54.0 ps at TT, 51.6 ps at FF (func) | tile-i1, top-i4 |
+| Clock-pin slew at TT at most 60 ps | partition 45.7 ps; top 51.0 ps; stepping B partition 45.8 ps | tile-i1, top-i4, tile-b10 |
+| Static IR drop, partition 0.6%, top 2.4%, sum 3% | 0.424% VDD, 0.494% VSS; 1.289% VDD, 1.825% VSS; sum 1.713% and 2.320% | tile-i1, top-i4 |
+| DRC and LVS | clean at both levels of both revisions | tile-i1, top-i4, tile-b10 |
+| Sustained command, read and DMA rates, at least 99% | 99.21%, 99.21%, 100% | bench `+test=workload` |
+| Partition about 22,000 cells (limit 44,000) | 13,985 synthesized, 17,266 in the final database | tile-i1 |
+| Top about 14,000 cells (limit 28,000) | 16,700 synthesized, 23,055 in the final database | top-i4 |
+| Stepping B: at most 300 cells added or moved | 20 added | tile-b10 |
+| Coverage 90% of lines and branches | partition 100% and 100%, top 99.7% and 98.6% | signoff `coverage` |
+| Mutants 85% and 70% caught | partition 96.7% and 100%, top 96.7% and 100% | signoff `mutants` |
+| Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 1,836 and 1,837) | `tests/scan/run.sh` on tile-i1, top-i4 |
+
+The same targets against build g1 (release 1.0, on the RTL before the
+repair), with the figures that the table above does not repeat:
 
 | Target (specification) | Measured | Run |
 |---|---|---|
