@@ -1123,13 +1123,16 @@ round that breaks hold at FF is taken back.
 The top's port registers must lie within 5% of the period of the mean
 clock arrival at every corner, and its tree stage balances gated
 branches on estimated wires. After the ECO rounds the top's port-register
-stage times the extracted database. A branch of the tree whose registers
-are all port registers more than 45 ps before the mean at SS gets a
-chain of the tree's delay buffers (``BUFx16f`` of the slowest flavour)
-at its top, as many as bring its registers nearest the mean without
-making any late. A branch whose registers are all more than 45 ps after
-the mean takes its clock from the input of the buffer that drives it,
-which takes that buffer out of its way. Hold is then repaired as in the
+stage times the extracted database. From each port register more than
+45 ps before the mean at SS it climbs the tree while every register
+below is a port register more than 30 ps before the mean, and that
+branch gets a chain of the tree's delay buffers (``BUFx16f`` of the
+slowest flavour) at its top, as many as bring its port registers nearest
+the mean without making any register more than 20 ps late. From each
+port register more than 45 ps after the mean it climbs while every
+register below is more than 30 ps after it, and that branch takes its
+clock from the input of the buffer that drives it, which takes that
+buffer out of its way. Hold is then repaired as in the
 ECO rounds, and the changed nets are routed. The final stage's swaps
 then speed up the clock buffers of port registers still more than 50 ps
 after the mean at SS, from the register up, and trim the stage's delay
