@@ -158,9 +158,9 @@ and hold margins.
   stepping B scripts, 45 in the port-register stage) and its router
   retry.
 
-CI (`.ci/run`) passed on a fresh clone of commit e417a9e with an empty
-home, in 25 minutes. Later commits change the top's final stage, which
-CI does not run, the pending rows, the records and the README.
+CI (`.ci/run`) passed on a fresh clone of commit 53c6473 with an empty
+home, in 21 minutes. Later commits change the specification's text and
+the README.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
