@@ -19,7 +19,7 @@ SIGNOFF_OUT   := build/signoff
 
 include flow/signoff.mk
 
-.PHONY: all model bench mutants xcheck scan scan-ci copies early ci
+.PHONY: all model bench mutants xcheck poweron scan scan-ci copies early ci
 
 all: tile_seq-place kanun_seq-place
 
@@ -41,6 +41,11 @@ mutants:
 xcheck:
 	bash tests/xcheck/run.sh
 
+# The top's bench from random power-on states, where a register that reset
+# leaves alone can set the lockstep copies apart
+poweron:
+	bash tests/poweron/run.sh
+
 # Shift through every scan chain of the placed databases, both levels
 scan:
 	bash tests/scan/run.sh
@@ -60,4 +65,4 @@ early: tile_seq-place kanun_seq-synth
 scan-ci: tile_seq-place
 	bash tests/scan/run.sh tile_seq
 
-ci: bench mutants xcheck tile_seq-ci copies scan-ci early
+ci: bench mutants xcheck poweron tile_seq-ci copies scan-ci early

@@ -48,15 +48,14 @@ tile_seq_b-synth: stepb-sources
 	    mkdir -p $(TILE_SEQ_B_BUILD)/reports && \
 	    cp $(TILE_SEQ_B_ORFS)/reports/$(PLATFORM)/tile_seq/base/synth_stat.txt $(TILE_SEQ_B_BUILD)/reports/"
 
-tile_seq_b-platform:
+tile_seq_b-platform: tile_seq-platform
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/platform.txt -i "$(TILE_SEQ_BUILD)/platform.txt" -- \
 	  cp $(TILE_SEQ_BUILD)/platform.txt $(TILE_SEQ_B_BUILD)/platform.txt
 
 # ---------------------------------------------------------------- ECO
-# The base partition's final database is an input only: the base flow
-# (tile_seq-views) must have finished, and is not run from here. The patch
-# is followed by two of the base flow's ECO rounds (slew and hold on the
-# extraction of the stage before) and a final stage with threshold swaps for
+# The patch starts from the base partition's final database. It is followed
+# by two of the base flow's ECO rounds (slew and hold on the extraction of
+# the stage before) and a final stage with threshold swaps for
 # setup. The first round's own route took the scan enable net net1913 from
 # 310 to 321 ps at FF (run tile-b4), so a second round repairs it on the
 # first round's extraction. As in the base flow, the nets at the second
@@ -68,7 +67,7 @@ tile_seq_b-platform:
 # served two fences, joined neither and was placed 12 um from its loads).
 TILE_SEQ_B_ECO_INPUTS = $(TILE_SEQ_B_INPUTS) $(ECO_DIR)/census.tcl
 
-tile_seq_b: tile_seq_b-synth tile_seq_b-platform
+tile_seq_b: tile_seq_b-synth tile_seq_b-platform tile_seq-final
 	@$(STAGE) -o $(TILE_SEQ_B_BUILD)/5_patch.odb -l $(TILE_SEQ_B_BUILD)/logs/5_patch.log \
 	  -i "$(TILE_SEQ_BUILD)/6_final.odb $(TILE_SEQ_BUILD)/1_synth.v $(TILE_SEQ_BUILD)/scan_chains.txt \
 	      $(TILE_SEQ_B_BUILD)/1_synth.v $(TILE_SEQ_B_ECO_INPUTS) $(ECO_DIR)/tile_seq_b.tcl $(ECO_DIR)/netlist_diff.tcl" -- \
@@ -132,7 +131,7 @@ tile_seq_b: tile_seq_b-synth tile_seq_b-platform
 # ECO's obstructions need only lie inside the outline (run tile-b4's swaps
 # moved the implants' box 36 nm east).
 TILE_SEQ_IMPLANT_LAYERS := LVTN LVTP RVTN RVTP SLVTN SLVTP
-tile_seq_b-views: tile_seq_b
+tile_seq_b-views: tile_seq_b tile_seq-views
 	@for corner in ss ff tt; do \
 	  $(STAGE) -o $(TILE_SEQ_B_VIEWS)/tile_seq_$$corner.lib -l $(TILE_SEQ_B_BUILD)/logs/views_$$corner.log \
 	    -i "$(TILE_SEQ_B_BUILD)/6_final.odb $(TILE_SEQ_B_BUILD)/6_final.spef $(TILE_SEQ_B_INPUTS) \

@@ -99,8 +99,7 @@ signoff-tile_seq: tile_seq-final
 signoff-kanun_seq: kanun_seq-final tile_seq-views
 	$(SIGNOFF) run signoff/kanun_seq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kanun_seq --record
 
-# Stepping B starts from the base revision's final databases
-tile_seq_b: tile_seq-final
+# The stepping B top is the base top's final database
 kanun_seq_b: kanun_seq-final
 
 signoff-tile_seq_b: tile_seq_b

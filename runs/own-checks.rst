@@ -32,5 +32,15 @@ Check                                   Bad input                               
 ``tests/scan/run.sh``                   routed partition with the SI of a chain 2 flop taken        chains 1 and 2 fail, exit 1
                                         from a chain 1 flop
 ``tests/scan/run.sh``                   ``SCAN_STAGE=6_final`` before either final database exists  0 passed, 22 failed, exit 1
-``make kanun_seq_b-frozen``              ``KANUN_SEQ_B_START`` set to the top's ``5_clean.odb``       FAIL line, exit 1
+``make kanun_seq_b-frozen``             ``KANUN_SEQ_B_START`` set to the top's ``5_clean.odb``      FAIL line, exit 1
+``tests/poweron/run.sh``                RTL copy whose dispatchers keep ``checkpoint_write_index``  36 of 36 runs fail (lockstep fault
+                                        through reset                                               record 8000 at cycle 38), exit 1
+``tests/xcheck/run.sh``                 the same RTL copy                                           XCHECK PASS (missed, see below)
 ======================================  ==========================================================  ========================================
+
+The four-state reset check idles after reset. With the dispatchers'
+``checkpoint_write_index`` left unknown by reset, the comparator's mismatch
+is unknown too, but the fault collector takes an unknown fault as none and
+no control output turns unknown within its 400 cycles. The power-on runs
+start both dispatcher copies from different random bits, so the comparator
+reports a lockstep fault right after reset.

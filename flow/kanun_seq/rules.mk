@@ -40,7 +40,7 @@ kanun_seq-platform:
 
 # One openroad session a corner, slow first, since it also writes the LEF.
 # These views of the placed partition serve checks before it is routed.
-kanun_seq-views: tile_seq-platform
+kanun_seq-views: tile_seq-platform tile_seq-place
 	@for corner in ss tt ff; do \
 	  $(STAGE) -o $(TILE_SEQ_PLACED_VIEWS)/tile_seq_$$corner.lib -l $(TILE_SEQ_PLACED_VIEWS)/views_$$corner.log \
 	    -i "$(TILE_SEQ_SOURCE) $(BUILD_ROOT)/tile_seq/platform.txt $(KANUN_SEQ_DIR)/views.tcl \

@@ -209,6 +209,7 @@ repair), with the figures that the table above does not repeat:
 | Coverage 90% of lines and branches | partition 100% and 100%, top 99.2% and 98.4% | signoff `coverage` |
 | Mutants 85% and 70% caught | 96.7% and 100% at both levels (stepping B top 95.0% of control mutants); survivors cannot be told apart at the ports | signoff `mutants` |
 | No control output unknown after reset | passed (Icarus, RTL) | `tests/xcheck/run.sh` |
+| Bench from random power-on states | 36 of 36 runs pass (RTL) | `tests/poweron/run.sh` |
 | Scan: four chains per partition, two at the top | 22 of 22 chains shift on the final netlists (4 x 730 to 731, 2 x 1,833) | `tests/scan/run.sh` on tile-m1, top-m1 |
 
 The partition is smaller than planned: at the planned window depth of 8 it
@@ -249,7 +250,10 @@ The test command, which CI (`.ci/run`) calls, is:
     make ci
 
 It runs `signoff run --only lock,design,bench` and the coverage and
-mutation checks at both levels, the Icarus reset check, the copy-register
+mutation checks at both levels, the Icarus reset check, the top's bench
+runs from random power-on states (`tests/poweron/run.sh`: every run of
+the bench, three seeds each, in Verilator with every register and memory
+starting from random bits), the copy-register
 check of both netlists, the scan shift simulation of the partition's
 chains, the partition's flow through global placement with its floorplan,
 constraint and copy checks, and `signoff run --early` at both levels.
