@@ -385,9 +385,14 @@ corner with the workload's activity.
 
 The RTL that this document describes repairs five defects of release
 1.0 (commit c0341dc). Release 1.1 (commit 71b1ae8) is that RTL laid out
-again at both levels (build i1), and one ``make signoff`` at that commit
-ended with SIGNOFF PASS at all four levels, flat timing and the drop sum
-passing. The figures of each item are listed below.
+again at both levels (build i1), and one ``make signoff`` at that commit,
+in a build folder that already held the layout stages, ended with
+SIGNOFF PASS at all four levels, flat timing and the drop sum passing.
+The figures of each item are listed below. A build of the same files
+from an empty folder (build j1) gives the partition with the same
+figures, but not the same top, whose sign-off is open. The top's figures
+below are therefore not yet those of a database that the committed
+files rebuild.
 
 ========================================  ==========================================
 Item                                      State of release 1.1

@@ -1151,6 +1151,8 @@ run them in CI and in ``make signoff``.
 Script                          Checks                                          CI                               ``make signoff``
 ==============================  ==============================================  ===============================  ==============================
 Four-state simulation (Icarus)  No control output is unknown after reset        ``xcheck``, RTL                  ``xcheck``, RTL
+Power-on runs (Verilator)       Every bench run of the top passes from three    ``poweron``, RTL                 not run
+                                random power-on states
 Partition floorplan and scan    Utilization, macros, channel widths, soft       ``tile_seq-checks``, placed      ``tile_seq-checks-final``,
                                 blockages, halos, pin sides, read check                                          final
                                 density, copy separation, SLVT share, chains,

@@ -1,0 +1,152 @@
+..
+   ------------------------------------------------------------------
+   build-j1.rst   make signoff from an empty build folder
+   ------------------------------------------------------------------
+
+=================================================
+Build j1: make signoff from an empty build folder
+=================================================
+
+1 Build
+=======
+
+Release 1.1 was signed off by ``make -j4 signoff`` in a checkout whose
+build folder already held every stage, some of them from runs of earlier
+sessions (``build-i1.rst``, section 6). From an empty build folder the
+same command ends without a sign-off of either top. Build j1 is a fresh
+clone of commit a339a50 with an empty build folder, in which
+``make -j4 signoff SIGNOFF_CORES=4`` was started at 20:05 UTC on a
+machine of the same kind. Its runs are named tile-j1 (partition),
+top-j1 (top) and tile-b11 (stepping B).
+
+2 Make prerequisites
+====================
+
+The first failure came 5 s after the start:
+
+.. code-block:: text
+
+   stage.sh: input /work/clean/build/tile_seq/4_place.odb is missing
+   make[1]: *** [flow/kanun_seq/rules.mk:44: kanun_seq-views] Error 1
+
+``kanun_seq-views`` writes the placed partition's views for the copy
+check of the synthesized top, and it named the partition's placed
+database as a stage input without the target that builds it. Under
+``make -j4`` it started before the partition's placement, so the copy
+check (``copies``) never ran. Two more stage inputs lacked their target
+in the same way: the stepping B platform file copies the base
+partition's, and the stepping B views compare their LEF with the base
+partition's views. Commit 2b1f051 adds the three prerequisites.
+
+3 Partition
+===========
+
+The partition rebuilt to tile-i1's figures at every stage that reports
+them. Its stages ran beside the function checks of CI and, from the
+final stage on, beside the stepping B patch and the top, so they took
+longer than in build i1.
+
+=================  ========  ==========================================
+Stage              Time      Note
+=================  ========  ==========================================
+Floorplan to CTS   298 s
+Global route       389 s     17,128 cells, setup +53.6 ps SS, hold +12.2 ps FF
+Detailed route     3,787 s
+ECO round 1        2,220 s   32 nets over the slew limit, 251 changed
+ECO round 2        2,059 s
+ECO round 3        2,562 s
+ECO round 4        78 s
+Reroute            9 s
+Final and views    194 s     17,266 cells, setup +39.5 ps SS, hold +11.0 ps FF
+=================  ========  ==========================================
+
+Its sign-off run within ``make signoff`` passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+4 Top
+=====
+
+The top's synthesis gave 16,707 cells, as in build i1. From its clock
+tree stage on, the top differs from top-i2, whose tree stage was the
+start of the release's top:
+
+=========================  ==============  ==============
+Tree stage (flow)          top-i2          top-j1
+=========================  ==============  ==============
+Setup, func SS             -24.6 ps        -59.1 ps
+Setup TNS, func SS         -43.2 ps        -128.5 ps
+Hold, func FF              +7.6 ps         +7.6 ps
+=========================  ==============  ==============
+
+The global route took 4,020 s, of which the first route was 990 s and
+the hold repair of the scan enables most of the rest. It ended without
+overflow outside the tile pin fields (one gcell over on M7 inside a
+field), so the stage passed:
+
+.. code-block:: text
+
+   layer    pin fields   gcells    elsewhere   gcells
+   M7                1        1            0        0
+
+=========================  ==============  ==============
+Global route (flow)        top-i2          top-j1
+=========================  ==============  ==============
+Setup, func SS             -19.4 ps        -103.1 ps
+Setup TNS, func SS         -94.3 ps        -1,091.7 ps
+Hold, func FF              +1.3 ps         +10.0 ps
+Cells                      n/a             23,062
+=========================  ==============  ==============
+
+A clean checkout of the same commit, built from an empty folder on two
+other machines of this kind, stopped at this stage instead:
+
+.. code-block:: text
+
+   Error: grt.tcl, 217 grt: 2 overflows outside the tile pin fields, see build/kanun_seq/reports/grt_overflow.txt
+
+Their reports were not available here, so where the two overflows lay
+was not read. On this machine the top's placement and tree stages were
+run a second time, on a copy of build j1's floorplan, and wrote
+databases identical byte for byte to the first ones (443 s and 1,048 s
+beside the other runs). The partition also repeated tile-i1's figures at
+every reported stage. The top's stages therefore repeat on one machine
+and differ between machines. Build j1 ran on an Intel Xeon at 2.0 GHz
+with AVX-512 and FMA. The records of build i1 do not name the processor
+of the machine on which top-i2 was built, and the failing machines'
+processors are not known here.
+
+Top-j1 went on into detailed routing. Its ECO rounds, reroute,
+port-register stage, final stage and sign-off did not run in this
+build, and the port-register stage, whose plan was made on top-i2's
+database, has not been tried on any other.
+
+5 Power-on runs
+===============
+
+A dispatcher whose ``checkpoint_write_index`` keeps its value through
+reset passes every bench run of CI, the sign-off mutant runs among them.
+In those runs every register starts from zero, so both dispatcher copies
+hold the same index after reset, and the index only reaches the
+checkpoint store together with a new value. In silicon the copies power
+up with unrelated bits, and the comparator reports a lockstep fault as
+soon as reset ends. The four-state reset check misses it as well,
+because the fault collector takes an unknown fault as none
+(``own-checks.rst``).
+
+``tests/poweron/run.sh`` builds the top's bench as sign-off does, with
+optimization off, and runs each of its twelve runs from three random
+power-on states (``+verilator+rand+reset+2`` with seeds 1 to 3). CI runs
+it. On the committed RTL all 36 runs pass. On a copy with that reset
+removed all 36 fail:
+
+.. code-block:: text
+
+   FAIL  +test=workload  seed 1
+         ERROR cycle 38: unexpected fault record 8000
+   POWERON FAIL: 36 of 36 runs from random power-on states
+
+CI passed on commit 2b1f051 in 41 minutes, with the partition's ECO
+rounds running beside it.

@@ -27,9 +27,35 @@ its SRAMs and the dispatcher copies' fences.*
 
 ## Status
 
+The top is not signed off from the committed files. `make -j4 signoff
+SIGNOFF_CORES=4` from an empty build folder (build j1,
+`runs/build-j1.rst`, commit a339a50) signs off the partition with
+tile-i1's figures (SIGNOFF PASS, 28 checks), but the top it builds is
+not release 1.1's top. Its clock tree stage gives setup -59.1 ps at SS
+where top-i2's gave -24.6 ps, and its global route -103.1 ps (TNS
+-1,091.7 ps) where top-i2's gave -19.4 ps. On this machine the global
+route ends without overflow outside the tile pin fields. The same
+commit built from an empty folder on two other machines of this kind
+stopped there with 2 overflows outside the fields, whose reports were
+not available here. A second run of the top's placement and tree
+stages on this machine gave identical databases, byte for byte, so the
+difference lies between machines. Top-j1 goes on
+through detailed routing, and its ECO rounds, port-register stage and
+sign-off have not run. Until they pass, the top figures of release 1.1
+below stand for a database that build j1 did not rebuild.
+Neither stepping B level has been signed off in build j1.
+
+Under `make -j4` the placed partition's views had started before the
+partition's placement existed, which stopped the copy check. Commit
+2b1f051 adds that prerequisite and two more of the same kind. The same
+commit adds the top's bench runs from random power-on states to CI
+(`tests/poweron/run.sh`), which catch a register of the lockstep
+dispatchers that reset leaves unchanged.
+
 Release 1.1 is commit 71b1ae8, on the repaired RTL. `make -j4 signoff
-SIGNOFF_CORES=4` in a clean checkout of that commit ended with every
-item passed and SIGNOFF PASS at all four levels (build i1,
+SIGNOFF_CORES=4` in a checkout of that commit, whose build folder
+already held every stage from earlier runs, ended with every item
+passed and SIGNOFF PASS at all four levels (build i1,
 `runs/build-i1.rst`). Commit 5364a72 repairs five defects of the
 previous RTL in both levels: a late read fault checked in the swap cycle
 was reported for the wrong layer, a replay of a completed layer ran it a
@@ -121,9 +147,19 @@ is new in it. The split of slow clock drivers
 (`flow/scripts/clock_split.tcl`) no longer runs in the top's tree stage
 and still runs in the top's ECO rounds.
 
-Five weaknesses of the flow are known and open. None fails a sign-off
-item of release 1.1; the second and third bear on the top's port skew
-and hold margins.
+Six weaknesses of the flow are known and open. The first keeps the top
+from being signed off from the committed files. The others fail no
+sign-off item of release 1.1, and the third and fourth bear on the top's
+port skew and hold margins.
+
+- The top's stages do not give the same database on every machine. The
+  partition rebuilt from an empty folder to tile-i1's figures, and the
+  top's placement and tree stages repeat byte for byte on one machine,
+  but the top's
+  tree stage and global route came out 35 and 84 ps worse at SS than
+  top-i2's, and on two other machines the global route stopped on 2
+  overflows (`runs/build-j1.rst`, section 4). The release's port-register
+  stage was planned on top-i2's database and has not run on another.
 
 - When the detailed route of an ECO round stops on a pin without an
   access point (DRT-1231), the round routes again in the same router
@@ -158,9 +194,9 @@ and hold margins.
   stepping B scripts, 45 in the port-register stage) and its router
   retry.
 
-CI (`.ci/run`) passed on a fresh clone of commit 53c6473 with an empty
-home, in 21 minutes. Later commits change the specification's text and
-the README.
+CI (`.ci/run`) passed on a fresh clone of commit 2b1f051 with an empty
+home, in 41 minutes, with the partition's ECO rounds running beside it.
+Later commits change the README and the run records.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
@@ -168,7 +204,9 @@ levels. Its figures are kept in the records.
 
 The targets of the specification that the layout decides are listed
 below against the sign-off results of release 1.1 (build i1, `make
-signoff` at commit 71b1ae8), with the run that gave each figure.
+signoff` at commit 71b1ae8), with the run that gave each figure. The
+top's figures (top-i4) come from the build folder that held earlier
+stages, and build j1 has not reproduced them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -264,4 +302,5 @@ with a summary; it takes several hours. `make handoff` gathers the GDS,
 LEF, Liberty per corner, netlist, SPEF and SDCs of both levels in
 `build/handoff/`. `make model` runs the Murphi models and `make scan` the
 scan shift simulation of both levels. `build/` is the build folder;
-results rebuild from the committed files.
+results rebuild from the committed files, though the top's do not yet
+match those of release 1.1 (see Status).
