@@ -36,7 +36,9 @@ database as a stage input without the target that builds it. Under
 check (``copies``) never ran. Two more stage inputs lacked their target
 in the same way: the stepping B platform file copies the base
 partition's, and the stepping B views compare their LEF with the base
-partition's views. Commit 2b1f051 adds the three prerequisites.
+partition's views. Commit 2b1f051 adds the three prerequisites. With
+them, ``make copies`` in build j1's folder wrote the placed partition's
+views and passed the copy checks of both synthesized levels (3 and 3).
 
 3 Partition
 ===========
