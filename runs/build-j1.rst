@@ -120,6 +120,25 @@ with AVX-512 and FMA. The records of build i1 do not name the processor
 of the machine on which top-i2 was built, and the failing machines'
 processors are not known here.
 
+The first route of the stage did not converge. It ran all 50 of the
+router's extra iterations against overflow and still ended with one
+gcell over capacity, which lay inside a pin field:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 50/50
+   violation type: Vertical congestion
+           srcs: net:net603 net:net607 net:net687
+           comment: capacity:2 usage:3 overflow:1
+           bbox = (115.1400, 348.2700) - (115.7100, 348.8400) on Layer -
+
+A route that stops at the iteration limit leaves its last overflow
+wherever its last iteration put it, so a small difference between
+machines can move it out of the fields. That would explain the two
+failing machines, but it was not shown here. The overflow that the
+router cannot clear at the pin fields, rather than the bounds of the
+fields, is what the next change of the stage has to address.
+
 Top-j1 went on into detailed routing. Its ECO rounds, reroute,
 port-register stage, final stage and sign-off did not run in this
 build, and the port-register stage, whose plan was made on top-i2's

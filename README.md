@@ -158,8 +158,11 @@ port skew and hold margins.
   but the top's
   tree stage and global route came out 35 and 84 ps worse at SS than
   top-i2's, and on two other machines the global route stopped on 2
-  overflows (`runs/build-j1.rst`, section 4). The release's port-register
-  stage was planned on top-i2's database and has not run on another.
+  overflows (`runs/build-j1.rst`, section 4). The first route of that
+  stage ran all 50 of the router's extra iterations and still ended
+  with overflow at a pin field, so where its last overflow lands can
+  change with small differences. The release's port-register stage was
+  planned on top-i2's database and has not run on another.
 
 - When the detailed route of an ECO round stops on a pin without an
   access point (DRT-1231), the round routes again in the same router
