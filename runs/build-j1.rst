@@ -12,8 +12,9 @@ Build j1: make signoff from an empty build folder
 
 Release 1.1 was signed off by ``make -j4 signoff`` in a checkout whose
 build folder already held every stage, some of them from earlier runs
-(``build-i1.rst``, section 6). From an empty build folder the
-same command ends without a sign-off of either top. Build j1 is a fresh
+(``build-i1.rst``, section 6). From an empty build folder on two other
+machines, the same command ended without a sign-off of either top.
+Build j1 is a fresh
 clone of commit a339a50 with an empty build folder, in which
 ``make -j4 signoff SIGNOFF_CORES=4`` was started at 20:05 UTC on a
 machine of the same kind. Its runs are named tile-j1 (partition),
