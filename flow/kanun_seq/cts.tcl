@@ -511,11 +511,17 @@ repair_timing -setup -setup_margin $setup_margin
 # Functional mode holds scan_en by case analysis, which hides its hold paths
 # into the scan enables, so a second round runs with scan_en free. Allowed to
 # break setup, that round put delay cells on the dma_valid input's long path
-# (-70 ps), so it keeps setup here.
+# (-70 ps), so it keeps setup here, except on the paths from scan_en: shift
+# mode times those at its own period, as in the ECO rounds. Held to the
+# functional period there, the round could add no delay to the scan enables
+# of the late dispatcher branches (-150 ps left) and resized 397 cells
+# instead, which took setup from +4.0 to -59.1 ps at SS (run top-j1).
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $scan_enable]
 set_dont_use $hold_delay_cells
 

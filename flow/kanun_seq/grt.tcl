@@ -148,11 +148,16 @@ source $flow_dir/scripts/report_stage.tcl
 repair_timing -setup -setup_margin $setup_margin
 
 # Functional mode hides the hold paths into the scan enables, as in the
-# tree stage, so the second round runs with scan_en free.
+# tree stage, so the second round runs with scan_en free and, as there, with
+# no setup check on the paths from scan_en. With that check the round left
+# -254 ps on the dispatcher's scan enables and resized 550 cells, which took
+# setup from +1.8 to -103.1 ps at SS (run top-j1).
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -setup -from [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $scan_enable]
 
 # ---------------------------------------------------------------- hold leftovers
@@ -197,6 +202,22 @@ global_route -start_incremental -allow_congestion
 source $flow_dir/scripts/fence_buffers.tcl
 detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# ---------------------------------------------------------------- second setup round
+# Hold repair and legalization lengthen some repaired nets. The DMA data
+# ports' hold delay cells, spread around the dispatcher fences, went from
+# +1.2 ps at SS after the first setup round to -264.5 ps once legalized and
+# routed again, and nothing later in the flow repairs setup on new wires
+# (run top-k1). As in the partition, setup is repaired once more on the new
+# routes, without removing buffers, which would undo hold repair. On the
+# same database after a fresh route this took -196.7 ps to +0.1 ps at SS
+# by resizing 24 cells, and left hold as it was.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+global_route -start_incremental -allow_congestion
+source $flow_dir/scripts/fence_buffers.tcl
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair2.rpt
 
 # ---------------------------------------------------------------- antennas
 # The kit's technology LEF has no antenna rules, so this normally finds none.
