@@ -36,6 +36,11 @@ Check                                   Bad input                               
 ``tests/poweron/run.sh``                RTL copy whose dispatchers keep ``checkpoint_write_index``  36 of 36 runs fail (lockstep fault
                                         through reset                                               record 8000 at cycle 38), exit 1
 ``tests/xcheck/run.sh``                 the same RTL copy                                           XCHECK PASS (missed, see below)
+``flow/scripts/grt_converged.sh``       top-j1's overflow report at the end of global route (one    FAIL line, exit 1
+                                        gcell over in a pin field), which the stage passed
+``flow/scripts/grt_converged.sh``       first-route report of top-k1's tree stage routed with the   FAIL line, exit 1
+                                        corridors ending 1 um above the pins (2 in fields, 4 out)
+``flow/scripts/grt_converged.sh``       missing report; report cut after M3; M4 row misspelt        FAIL lines, exit 1 each
 ======================================  ==========================================================  ========================================
 
 The four-state reset check idles after reset. With the dispatchers'

@@ -16,12 +16,18 @@ kanun_seq-cts: kanun_seq-place
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/cts.tcl)
 
+# The stage stops on overflow outside the tile pin fields. The check after
+# it fails on any overflow of the first route or of the end, inside the
+# fields too, so that a route that does not converge stops on every machine
+# and not only where its leftover lands outside the fields.
 kanun_seq-grt: kanun_seq-cts
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_grt.odb -l $(KANUN_SEQ_BUILD)/logs/5_grt.log \
 	  -i "$(KANUN_SEQ_BUILD)/5_cts.odb $(KANUN_SEQ_STAGE_INPUTS) $(KANUN_SEQ_DIR)/grt.tcl \
 	      $(KANUN_SEQ_DIR)/pin_corridors.tcl $(KANUN_SEQ_REPAIR_INPUTS)" -- \
 	  env TILE_SEQ_VIEWS=$(TILE_SEQ_VIEWS) \
 	    $(call openroad_stage,kanun_seq,$(KANUN_SEQ_THREADS),$(KANUN_SEQ_DIR)/grt.tcl)
+	@$(FLOW_DIR)/scripts/grt_converged.sh $(KANUN_SEQ_BUILD)/reports/grt_overflow_before_repair.txt \
+	  $(KANUN_SEQ_BUILD)/reports/grt_overflow.txt
 
 kanun_seq-route: kanun_seq-grt
 	@$(STAGE) -o $(KANUN_SEQ_BUILD)/5_route.odb -l $(KANUN_SEQ_BUILD)/logs/5_route.log \
