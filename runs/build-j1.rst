@@ -172,3 +172,129 @@ removed all 36 fail:
 
 CI passed on commit 2b1f051 in 41 minutes, with the partition's ECO
 rounds running beside it.
+
+6 Top tree and global route stages (run top-k1)
+===============================================
+
+Top-j1's tree and global route stages were read path by path on its own
+databases, and three causes were found. Run top-k1 repeats both stages on
+top-j1's placement with the changes below (commit b4cc412). They ran in a
+second checkout, and their databases were copied into build j1's folder,
+where the stage script found their inputs unchanged by content and went
+on from them.
+
+Both stages end with two hold rounds, the second with ``scan_en`` free,
+since functional mode holds it by case analysis and would hide its hold
+paths into the scan enables. In that second round the paths from
+``scan_en`` were still held to the functional period. The scan enables of
+dispatcher copy B lie behind clock gates that are clocked up to 250 ps
+after the input's reference pin at FF, so the resizer could add no delay
+there (-149.6 ps left in the tree stage, -254.0 ps at global route) and
+resized 397 and 550 cells instead. That took the tree stage's setup from
++4.0 ps to -59.1 ps at SS. Shift mode times the paths from ``scan_en`` at
+its own period of 10 ns, and the ECO rounds already lift their setup check
+for this round. Both stages now do the same. The tree stage of top-k1 then
+ended at setup -2.9 ps at SS and hold +7.6 ps at FF (22,153 cells), and
+its second hold round left nothing.
+
+The global route's first route did not converge in top-j1 (section 4). On
+top-k1's tree stage the same settings left 2 overflows in the pin fields
+and 4 on M5 outside them, which stops the stage as on the two other
+machines. The overflows in the fields lay in the gcells at the north edge
+of the M7 pin corridors, 1 um above each partition's topmost tile pin,
+where the capacity steps from half back to full. A script run outside the
+flow wrote the first route's usage and capacity of every gcell, from
+top-j1's and top-k1's tree stages, with the corridors as committed, 0.3
+instead of 0.5, 14 um wide, a second band at 0.25, or ending 4 um above
+the topmost pin:
+
+==============================  ==========  ================  ==========
+Corridors (first route)         Tree stage  Extra iterations  Overflow
+==============================  ==========  ================  ==========
+As committed, 1 um above pins   top-j1      50                1
+Adjustment 0.3                  top-j1      50                44
+As committed                    top-k1      50                6 (4 on M5)
+14 um wide                      top-k1      more than 34      stopped
+Second band at 0.25             top-k1      more than 34      stopped
+Ending 4 um above the pins      top-k1      10                0
+Ending 4 um above the pins      top-j1      10                0
+==============================  ==========  ================  ==========
+
+The corridors now end 4 um above the topmost pin. The first route took
+2 minutes instead of 15 to 17 in each of these runs. Since the stage
+itself stops only on overflow outside the fields, the flow now also runs
+``flow/scripts/grt_converged.sh`` after it, which fails on any overflow in
+the reports of the first route or of the end, fields included. It fails
+on top-j1's report and on the route of top-k1's tree stage with the old
+corridors (``own-checks.rst``), so a route that does not converge stops
+the flow on this machine too, wherever its leftover lies.
+
+With that route the stage ended at setup -264.5 ps at SS (TNS
+-2,085.6 ps). Its first setup round had reached +1.2 ps, and the hold
+rounds and legalization that follow lengthened the DMA data ports' paths:
+four HB4 delay cells from the tree stage stand on each of them, and
+after legalization around the dispatcher fences, the cells and the input
+buffer of one port lay between 251 and 290 um in y, where its port is at
+290 um. Nothing later in the flow
+repairs setup on new wires. As in the partition's global route stage, a
+second setup round now follows legalization, without removing buffers,
+then legalization and the incremental route once more. The stage then
+ended as follows:
+
+=========================  ==============  ==============  ==============
+Global route (flow)        top-i2          top-j1          top-k1
+=========================  ==============  ==============  ==============
+Setup, func SS             -19.4 ps        -103.1 ps       +0.6 ps
+Setup TNS, func SS         -94.3 ps        -1,091.7 ps     0
+Hold, func FF              +1.3 ps         +10.0 ps        +9.7 ps
+Overflow outside fields    0               0               0
+Overflow in fields         n/a             1               0
+Cells                      n/a             23,062          23,020
+Stage time                 n/a             4,020 s         637 s
+=========================  ==============  ==============  ==============
+
+7 Stepping B partition (run tile-b11)
+=====================================
+
+The stepping B partition was taken on from its patch stage, which the
+previous session had left in build j1's folder, with ``make
+tile_seq_b-views signoff-tile_seq_b SIGNOFF_CORES=4`` at commit 525bc07
+(its inputs are unchanged at b4cc412). Its ECO round took 3,751 s and its
+slew stage 2,447 s beside the top's stages. Its sign-off passed and wrote
+the same figures as tile-b10 into ``runs/signoff.csv``, which therefore
+did not change:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile_seq_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+8 Top detailed route (run top-k1)
+=================================
+
+``make kanun_seq-final`` went on in build j1's folder from top-k1's
+global route at commit b4cc412. The detailed route took 8,993 s on eight
+threads and ended with no violation and no antenna break. Its first
+iteration left 9,611 violations and its third 73, and its three tile
+iterations took 42 minutes to clear those, 32 of them for the last 17. With its extraction the
+routed top read as follows at the start of the first ECO round:
+
+=========================  ==============  ==============
+Routed, extracted (flow)   top-i2          top-k1
+=========================  ==============  ==============
+Setup, func SS             -40.7 ps        -44.7 ps
+Setup TNS, func SS         -236.0 ps       -268.5 ps
+Hold, func FF              -13.2 ps        -12.4 ps
+Router violations          0               0
+=========================  ==============  ==============
+
+The worst setup paths run from the dispatcher copies into the enables of
+the fault collector's clock gates (-44.7 ps) and from the DMA ports into
+the DMA steering registers (-34.7 ps), as in top-i2, whose final stage's
+threshold swaps took it from -31.0 ps to +12.4 ps. The first ECO round
+split 3 clock leaves, put 103 buffers at the loads of 30 nets over the
+slew limit and changed 521 nets; it was still routing when this record
+was written.
+
+``runs/kanun_seq_k1_route.png`` is top-k1's routed database drawn by
+``flow/scripts/picture.tcl`` with ``PICTURE_ROUTING=1`` at 240 pixels
+across, reduced to 32 colours by ImageMagick's ``convert``.

@@ -108,6 +108,10 @@ top-i4      kanun_seq  final        +14.7          0         +3.6      0        
 tile-j1     tile_seq   final        +39.5          0         +11.0     0           0      11,476
 top-j1      kanun_seq  clock tree   -59.1          -128.5    +7.6      not run     n/a    69,952
 top-j1      kanun_seq  global rt    -103.1         -1,091.7  +10.0     0           n/a    69,952
+top-k1      kanun_seq  clock tree   -2.9           -2.9      +7.6      not run     n/a    69,952
+top-k1      kanun_seq  global rt    +0.6           0         +9.7      0           n/a    69,952
+top-k1      kanun_seq  routed       -44.7          -268.5    -12.4     0           0      69,952
+tile-b11    tile_seq   ECO (B)      +39.1          0         +11.0     0           0      11,476
 ==========  =========  ===========  =============  ========  ========  ==========  =====  ==========
 
 The records of the runs that decided something are listed below.
@@ -140,5 +144,5 @@ Record                     Runs
 ``build-g1.rst``           tile-m1, tile-b8, top-m1: make signoff from a clean checkout, release 1.0
 ``build-h1.rst``           tile-h1, tile-h2, tile-b9, top-h1: layout of the repaired RTL from an empty build folder
 ``build-i1.rst``           tile-i1, top-i1, top-i2, top-i4, tile-b10: clock trees of both levels, repaired RTL, port registers, make signoff
-``build-j1.rst``           tile-j1, top-j1: make signoff from an empty build folder, power-on bench runs
+``build-j1.rst``           tile-j1, top-j1, top-k1, tile-b11: make signoff from an empty build folder, power-on bench runs, top tree and global route repaired
 =========================  ===================================================

@@ -30,20 +30,44 @@ its SRAMs and the dispatcher copies' fences.*
 The top is not signed off from the committed files. `make -j4 signoff
 SIGNOFF_CORES=4` from an empty build folder (build j1,
 `runs/build-j1.rst`, commit a339a50) signs off the partition with
-tile-i1's figures (SIGNOFF PASS, 28 checks), but the top it builds is
-not release 1.1's top. Its clock tree stage gives setup -59.1 ps at SS
-where top-i2's gave -24.6 ps, and its global route -103.1 ps (TNS
--1,091.7 ps) where top-i2's gave -19.4 ps. On this machine the global
-route ends without overflow outside the tile pin fields. The same
-commit built from an empty folder on two other machines of this kind
-stopped there with 2 overflows outside the fields, whose reports were
-not available here. A second run of the top's placement and tree
-stages on this machine gave identical databases, byte for byte, so the
-difference lies between machines. Top-j1 goes on
-through detailed routing, and its ECO rounds, port-register stage and
-sign-off have not run. Until they pass, the top figures of release 1.1
-below stand for a database that build j1 did not rebuild.
-Neither stepping B level has been signed off in build j1.
+tile-i1's figures (SIGNOFF PASS, 28 checks) and the stepping B partition
+with tile-b10's (SIGNOFF PASS, 29 checks, run tile-b11), but the top it
+built was not release 1.1's top: its tree stage gave setup -59.1 ps at
+SS and its global route -103.1 ps (run top-j1), and on two other
+machines the global route stopped with 2 overflows outside the tile pin
+fields. Three causes were found in top-j1's stages and repaired (commit
+b4cc412, `runs/build-j1.rst`, section 6):
+
+- The scan-enable hold rounds of the tree and global route stages held
+  the paths from `scan_en` to the functional period, could add no delay
+  on the late scan enables of dispatcher copy B, and resized hundreds of
+  cells instead. They now lift that setup check as the ECO rounds do,
+  since shift mode times those paths at 10 ns.
+- The global route's first route never converged: its M7 pin corridors
+  ended 1 um above the topmost tile pin, and the gcells at that edge
+  stayed over. Ended 4 um above it, the first route converges in 10 of
+  the router's extra iterations with no overflow. A check after the
+  stage (`flow/scripts/grt_converged.sh`, commit 0e23465) now fails on
+  any overflow of the first or the last route, tile pin fields
+  included, so that a route that does not converge stops the flow on
+  every machine and not only where its leftover lands outside the
+  fields. It fails on top-j1's report.
+- Hold repair and legalization lengthened the DMA data ports' paths
+  after the last setup repair. A second setup round follows
+  legalization, as in the partition.
+
+Run top-k1 repeats the tree and global route stages on top-j1's
+placement with these changes: setup -2.9 ps at SS and hold +7.6 ps at FF
+after the tree, setup +0.6 ps and hold +9.7 ps after global route, no
+overflow anywhere, and the global route stage took 637 s instead of
+4,020 s. Its detailed route took 8,993 s and ended with no violation;
+extracted, it reads setup -44.7 ps at SS and hold -12.4 ps at FF, where
+top-i2 read -40.7 ps and -13.2 ps before its ECO rounds and final
+stage (section 8, `runs/kanun_seq_k1_route.png`). Its first ECO round
+was routing at commit time; the second, the reroute, the port-register
+stage, the final stage and sign-off have not run, nor has the stepping
+B top's sign-off. Until they pass, the top figures of release 1.1 below stand
+for a database that build j1 did not rebuild.
 
 Under `make -j4` the placed partition's views had started before the
 partition's placement existed, which stopped the copy check. Commit
@@ -155,14 +179,18 @@ port skew and hold margins.
 - The top's stages do not give the same database on every machine. The
   partition rebuilt from an empty folder to tile-i1's figures, and the
   top's placement and tree stages repeat byte for byte on one machine,
-  but the top's
-  tree stage and global route came out 35 and 84 ps worse at SS than
-  top-i2's, and on two other machines the global route stopped on 2
-  overflows (`runs/build-j1.rst`, section 4). The first route of that
-  stage ran all 50 of the router's extra iterations and still ended
-  with overflow at a pin field, so where its last overflow lands can
-  change with small differences. The release's port-register stage was
-  planned on top-i2's database and has not run on another.
+  but top-j1's tree stage and global route came out 35 and 84 ps worse
+  at SS than top-i2's, and on two other machines the same commit
+  stopped at global route (`runs/build-j1.rst`, section 4). Top-k1's
+  first route now converges, and the convergence check stops a route
+  that does not, but no second machine was available to show that the
+  top now builds the same there. The release's port-register stage was
+  planned on top-i2's database and has not run on another. A rerun of
+  top-k1's global route, with a script that differed only in its
+  overflow check, gave the same placement and route guides (DEF and
+  guides compared) in a database that differed in 56 bytes, which were
+  not identified; a rebuild of that stage therefore makes the later
+  stages run again.
 
 - When the detailed route of an ECO round stops on a pin without an
   access point (DRT-1231), the round routes again in the same router
