@@ -390,9 +390,13 @@ in a build folder that already held the layout stages, ended with
 SIGNOFF PASS at all four levels, flat timing and the drop sum passing.
 The figures of each item are listed below. A build of the same files
 from an empty folder (build j1) gives the partition with the same
-figures, but not the same top, whose sign-off is open. The top's figures
-below are therefore not yet those of a database that the committed
-files rebuild.
+figures, and the stepping B partition as well, but not the same top,
+whose sign-off is open. The top's tree and global route stages have
+since been repaired (run top-k1, setup +0.6 ps at SS and no overflow
+after global route), and its detailed route ends with no violation; its
+ECO rounds, port-register stage, final stage and sign-off have not yet
+run from the empty folder. The top's figures below are therefore not
+yet those of a database that the committed files rebuild.
 
 ========================================  ==========================================
 Item                                      State of release 1.1
