@@ -292,8 +292,13 @@ the fault collector's clock gates (-44.7 ps) and from the DMA ports into
 the DMA steering registers (-34.7 ps), as in top-i2, whose final stage's
 threshold swaps took it from -31.0 ps to +12.4 ps. The first ECO round
 split 3 clock leaves, put 103 buffers at the loads of 30 nets over the
-slew limit and changed 521 nets; it was still routing when this record
-was written.
+slew limit and changed 521 nets. Its detailed route stopped 25 minutes in
+on a pin without an access point (DRT-1231) at
+``u_desc_store.read_high[25]``'s scan enable, as both of top-i2's rounds
+did at another register, and the round routed again after removing that
+net's wires (``net6813``). The retry's first iteration had 9,521
+violations at 70%, and the round was still routing when this record was
+written.
 
 ``runs/kanun_seq_k1_route.png`` is top-k1's routed database drawn by
 ``flow/scripts/picture.tcl`` with ``PICTURE_ROUTING=1`` at 240 pixels
