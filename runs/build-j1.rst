@@ -292,7 +292,7 @@ the fault collector's clock gates (-44.7 ps) and from the DMA ports into
 the DMA steering registers (-34.7 ps), as in top-i2, whose final stage's
 threshold swaps took it from -31.0 ps to +12.4 ps. The first ECO round
 split 3 clock leaves, put 103 buffers at the loads of 30 nets over the
-slew limit and changed 521 nets. Its detailed route stopped 25 minutes in
+slew limit and changed 521 nets. Its detailed route stopped in its first iteration
 on a pin without an access point (DRT-1231) at
 ``u_desc_store.read_high[25]``'s scan enable, as both of top-i2's rounds
 did at another register, and the round routed again after removing that
