@@ -296,8 +296,8 @@ slew limit and changed 521 nets. Its detailed route stopped in its first iterati
 on a pin without an access point (DRT-1231) at
 ``u_desc_store.read_high[25]``'s scan enable, as both of top-i2's rounds
 did at another register, and the round routed again after removing that
-net's wires (``net6813``). The retry's first iteration had 9,521
-violations at 70%, and the round was still routing when this record was
+net's wires (``net6813``). The retry's first iteration ended with
+15,149 violations, and the round was still routing when this record was
 written.
 
 ``runs/kanun_seq_k1_route.png`` is top-k1's routed database drawn by

@@ -225,9 +225,9 @@ port skew and hold margins.
   stepping B scripts, 45 in the port-register stage) and its router
   retry.
 
-CI (`.ci/run`) passed on a fresh clone of commit 2b1f051 with an empty
-home, in 41 minutes, with the partition's ECO rounds running beside it.
-Later commits change the README and the run records.
+CI (`.ci/run`) passed on fresh clones of commits b4cc412 and 45f4ade
+with an empty home, each beside the top's layout stages. Later commits
+change the integration notes and the run records.
 
 The earlier build f1 (`runs/build-f1.rst`, runs tile-f1, top-f1 and
 tile-b7) was made stage by stage and also signed off at all four
